@@ -40,8 +40,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Derate for variation
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
 
 # Derate the buffer macros further
 # The register files have a typical timing view only.
