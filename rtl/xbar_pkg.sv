@@ -55,8 +55,8 @@ package xbar_pkg;
   // Ring identification register
   localparam logic [31:0] RING_ID = 32'h5842_0100;
 
-  // Advance the CRC over one flit, bit 0 first
-  function automatic logic [31:0] crc_flit(input logic [31:0] crc, input logic [FLIT_BITS-1:0] flit);
+  // Advance the CRC over one flit, bit 0 first, one bit at a time
+  function automatic logic [31:0] crc_flit_serial(input logic [31:0] crc, input logic [FLIT_BITS-1:0] flit);
     logic [31:0] state;
     logic feedback;
     state = crc;
@@ -70,9 +70,55 @@ package xbar_pkg;
     return state;
   endfunction
 
+  // Find which bits of {crc, flit} each CRC bit depends on
+  typedef logic [FLIT_BITS+31:0] crc_mask_t;
+
+  function automatic crc_mask_t [31:0] crc_flit_masks();
+    crc_mask_t [31:0] masks;
+    logic [31:0] column;
+    for (int k = 0; k < FLIT_BITS + 32; k++) begin
+      if (k < FLIT_BITS) begin
+        column = crc_flit_serial(32'd0, (FLIT_BITS)'(1) << k);
+      end else begin
+        column = crc_flit_serial(32'd1 << (k - FLIT_BITS), '0);
+      end
+      for (int j = 0; j < 32; j++) begin
+        masks[j][k] = column[j];
+      end
+    end
+    return masks;
+  endfunction
+
+  localparam crc_mask_t [31:0] CRC_FLIT_MASKS = crc_flit_masks();
+
+  // Advance the CRC over one flit. Each bit is the parity of the input bits it depends on,
+  // which synthesis builds as a balanced tree, and which equals the bit-serial form above.
+  function automatic logic [31:0] crc_flit(input logic [31:0] crc, input logic [FLIT_BITS-1:0] flit);
+    logic [31:0] result;
+    for (int j = 0; j < 32; j++) begin
+      result[j] = ^({crc, flit} & CRC_FLIT_MASKS[j]);
+    end
+    return result;
+  endfunction
+
   // Advance the CRC over one beat, low flit first
   function automatic logic [31:0] crc_beat(input logic [31:0] crc, input logic [BEAT_BITS-1:0] beat);
     return crc_flit(crc_flit(crc, beat[FLIT_BITS-1:0]), beat[BEAT_BITS-1:FLIT_BITS]);
+  endfunction
+
+  // Gray code of a pointer (narrower pointers are zero-extended)
+  function automatic logic [7:0] gray_encode(input logic [7:0] binary);
+    return binary ^ (binary >> 1);
+  endfunction
+
+  // Binary value of a Gray-coded pointer
+  function automatic logic [7:0] gray_decode(input logic [7:0] gray);
+    logic [7:0] binary;
+    binary[7] = gray[7];
+    for (int i = 6; i >= 0; i--) begin
+      binary[i] = binary[i+1] ^ gray[i];
+    end
+    return binary;
   endfunction
 
 endpackage
