@@ -1,5 +1,5 @@
 # xbar stages
-# SYNTHESIS and LAYOUT are the tools' commands from tools/tools.mk.
+# SYNTHESIS, LAYOUT, PICTURE and LAYOUT_CHECK are the tools' commands from tools/tools.mk.
 
 XBAR_BUILD ?= build/xbar
 XBAR_THREADS ?= 4
@@ -38,9 +38,9 @@ $(XBAR_BUILD)/placed.def: $(XBAR_BUILD)/synth.v $(XBAR_PAIR_LEF) constraints/xba
 xbar-picture: $(XBAR_BUILD)/placed.png
 
 $(XBAR_BUILD)/placed.png: $(XBAR_BUILD)/placed.def
-	QT_QPA_PLATFORM=offscreen XBAR_PAIR_LEF=$(XBAR_PAIR_LEF) XBAR_DEF=$< XBAR_IMAGE=$@ \
-	PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit flow/xbar/picture.tcl > $(XBAR_BUILD)/picture.log 2>&1
+	XBAR_PAIR_LEF=$(XBAR_PAIR_LEF) XBAR_DEF=$< XBAR_IMAGE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(PICTURE) flow/xbar/picture.tcl > $(XBAR_BUILD)/picture.log 2>&1
 
 xbar-check: $(XBAR_BUILD)/placed.def
 	XBAR_PAIR_LEF=$(XBAR_PAIR_LEF) XBAR_DEF=$< PLATFORM_DIR=$(PLATFORM_DIR) \
-	openroad -exit scripts/xbar_floorplan_check.tcl
+	$(LAYOUT_CHECK) scripts/xbar_floorplan_check.tcl
