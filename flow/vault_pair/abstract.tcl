@@ -1,0 +1,15 @@
+# vault_pair abstract
+
+source flow/lib/setup.tcl
+source flow/vault_pair/setup.tcl
+flow_open $block_dir/3_place.odb
+
+# Block every layer up to the top one over the core, so that the top routes only above the
+# partition and reaches its pins in the margin at the edge
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+foreach layer {M1 M2 M3 M4 M5 M6} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+        [$core xMin] [$core yMin] [$core xMax] [$core yMax]
+}
+write_abstract_lef $block_dir/vault_pair.lef
