@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work began, by working concrete cases through it: traffic,
+The plan was reviewed before design work began, by working concrete cases through it (traffic,
 errors and resets step by step, area and pin counts against the floorplan, and timing budgets
-across the partition edge. Findings 1 to 12 were found on the first plan and 13 to 17 on a
+across the partition edge). Findings 1 to 12 were found on the first plan and 13 to 17 on a
 second pass over the fixed plan. Findings 18 to 24 were found while the sizes, budgets and reset
 rules of :ref:`spec-floorplan` and :ref:`spec-resets` were derived. Each finding was then fixed in
 the plan or the specification.

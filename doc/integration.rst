@@ -107,20 +107,17 @@ Power
 -----
 
 The block's supply pins are the top's M7 straps. Connect them from above over the whole area, so
-that the 3% static IR-drop limit per rail is left to the block: 2% at the top and 1% in each
-partition. The SRAMs alone draw 108.8 mW (32 mW in the input buffers and 9.6 mW in each
+that the 3% static IR-drop limit per rail is left to the block, 2% at the top and 1% in
+each partition. The SRAMs alone draw 108.8 mW (32 mW in the input buffers and 9.6 mW in each
 partition's queues). The logic's power is not yet measured and will be given from the workload
 run's activity.
 
 Floorplan at the die
 --------------------
 
-The pins lie on four sides:
-
-* west: the four link ports with their clocks and resets, in link order from north to south, over
-  the northern 130 um of the edge;
-* south: each partition's vault clock, reset and two vault ports within its own span;
-* north, west of the notch: ``cclk``, ``crst_n``, ``rclk``, ``rrst_n`` and the ring;
-* the notch's two edges: the test ports.
+The four link ports, with their clocks and resets, lie on the northern 130 um of the west edge,
+link 0 northmost. Each partition's vault clock, reset and two vault ports lie on the south edge
+within the partition's own span. ``cclk``, ``crst_n``, ``rclk``, ``rrst_n`` and the ring lie on
+the north edge west of the notch, and the test ports on the notch's two edges.
 
 Nothing of the block lies in the notch, and its abstract marks the notch as outside the block.

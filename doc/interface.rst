@@ -353,7 +353,7 @@ Its clocks come from the top's clock muxes.
      - 8
      - CCLK
      - north
-     - bit 2l: lane l's beat is for port 0, bit 2l+1: for port 1
+     - bit 2l set: lane l's beat is for port 0, bit 2l+1 set: for port 1
    * - ``queue_free``
      - out
      - 2
@@ -425,7 +425,7 @@ Where requests meet
    * - two packets of one link for one port
      - delivered in the order received
    * - a grant and a ``queue_free`` pulse for one port in one cycle
-     - both count: the credit becomes credit - k + 1 for a k-beat packet
+     - both count, and the credit becomes credit - k + 1 for a k-beat packet
    * - a port with exactly 5 credits and a 5-beat packet
      - granted, and the credit becomes 0
    * - a port granted a k-beat packet in cycle t
