@@ -22,10 +22,6 @@ set ring_clock RCLK
 set ring_period 10000
 source constraints/vault_pair_ports.sdc
 
-# Scan outputs
-# scan_out carries shift data only. With scan_en held low nothing at the top captures it.
-set_false_path -to [get_ports {scan_out[*]}]
-
 # Vault reset
 # vrst_n is the raw vault reset and enters a two-flop synchronizer on VCLK. Bound its wire
 # to one vault period.

@@ -53,3 +53,9 @@ set_output_delay {*}$ring_outside -max [expr {0.5 * $ring_period}] $ring_out
 set_output_delay {*}$ring_outside -min 0 $ring_out
 set_input_delay {*}$ring_outside -max [expr {0.75 * $ring_period}] [get_ports rrst_n]
 set_input_delay {*}$ring_outside -min 0 [get_ports rrst_n]
+
+# Scan chains
+set_input_delay {*}$core_outside -max [expr {0.5 * $core_period}] [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_outside -max [expr {0.5 * $core_period}] [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]

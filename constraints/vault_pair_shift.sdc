@@ -21,10 +21,8 @@ set ring_clock SCLK
 set ring_period 10000
 source constraints/vault_pair_ports.sdc
 
-# Vault reset and scan chains
+# Vault reset
+# The reset synchronizer passes the pin straight through in test mode, so the tester holds
+# vrst_n like any other input of the shift clock.
 set_input_delay {*}$vault_outside -max [expr {0.5 * $vault_period}] [get_ports vrst_n]
 set_input_delay {*}$vault_outside -min 0 [get_ports vrst_n]
-set_input_delay {*}$core_outside -max [expr {0.5 * $core_period}] [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max [expr {0.5 * $core_period}] [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
