@@ -33,6 +33,9 @@ if {[info exists ::env(FLOW_BLACKBOX)]} {
 }
 read_rtl -top $design {*}$boxes {*}$::env(FLOW_RTL)
 read_sdc -read_dir /opt/signoff $::env(FLOW_SDC)
+
+# Build for a late derate 5% above the layout's, as room for placement and wires
+set_timing_derate -late 1.10 -cell_delay
 synthesize
 write_netlist $out_dir/synth.v
 
