@@ -21,9 +21,10 @@ module link_receive
   output logic [6:0]           buffer_waddr,
   output logic [BEAT_BITS-1:0] buffer_wdata,
 
-  output logic                 packet_event,
-  output logic                 error_event,
-  output logic                 stray_event
+  input  logic [1:0]           counter_req,
+  input  logic                 counter_write,
+  output logic [1:0]           counter_ack,
+  output logic [63:0]          counter_data
 );
 
   logic                 beat_valid;
@@ -85,6 +86,12 @@ module link_receive
   logic [7:0]           pointer_return;
   logic [7:0]           pending;
   logic [2:0]           returned;
+
+  logic                 packet_event;
+  logic                 error_event;
+  logic                 stray_event;
+  logic [2:0]           errors_owed;
+  logic                 error_pulse;
 
   // Register the pins
   always_ff @(posedge clk) begin
@@ -338,7 +345,7 @@ module link_receive
     end
   end
 
-  // Report counter events
+  // Register counter events
   always_ff @(posedge clk) begin
     if (rst) begin
       packet_event <= 1'b0;
@@ -350,6 +357,40 @@ module link_receive
       stray_event <= stray_beat | overflow;
     end
   end
+
+  // Defer the second of two error events in one cycle to a quiet cycle
+  assign error_pulse = error_event | stray_event | (errors_owed != 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      errors_owed <= 3'd0;
+    end else if (error_event && stray_event) begin
+      errors_owed <= errors_owed + 3'd1;
+    end else if (!error_event && !stray_event && (errors_owed != 3'd0)) begin
+      errors_owed <= errors_owed - 3'd1;
+    end
+  end
+
+  // Count packets and ingress errors for the ring
+  ring_counter u_packet_counter (
+    .clk         (clk),
+    .rst         (rst),
+    .event_pulse (packet_event),
+    .req         (counter_req[0]),
+    .write       (counter_write),
+    .ack         (counter_ack[0]),
+    .data        (counter_data[31:0])
+  );
+
+  ring_counter u_error_counter (
+    .clk         (clk),
+    .rst         (rst),
+    .event_pulse (error_pulse),
+    .req         (counter_req[1]),
+    .write       (counter_write),
+    .ack         (counter_ack[1]),
+    .data        (counter_data[63:32])
+  );
 
   // Check framing and pointer invariants
   property p_one_write_source;

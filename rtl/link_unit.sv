@@ -26,9 +26,10 @@ module link_unit
   output logic [PORTS-1:0]     lane_dest,
   output logic                 lane_active,
 
-  output logic                 packet_event,
-  output logic                 error_event,
-  output logic                 stray_event
+  input  logic [1:0]           counter_req,
+  input  logic                 counter_write,
+  output logic [1:0]           counter_ack,
+  output logic [63:0]          counter_data
 );
 
   logic                 link_ready;
@@ -90,9 +91,10 @@ module link_unit
     .buffer_wen       (buffer_wen),
     .buffer_waddr     (buffer_waddr),
     .buffer_wdata     (buffer_wdata),
-    .packet_event     (packet_event),
-    .error_event      (error_event),
-    .stray_event      (stray_event)
+    .counter_req      (counter_req),
+    .counter_write    (counter_write),
+    .counter_ack      (counter_ack),
+    .counter_data     (counter_data)
   );
 
   // Gate the buffer's clocks

@@ -1,0 +1,73 @@
+// Broadcast spine
+
+module spine
+  import xbar_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst,
+  input  logic                       test_en,
+
+  input  logic [LINKS*BEAT_BITS-1:0] lane_data,
+  input  logic [LINKS-1:0]           lane_head,
+  input  logic [LINKS-1:0]           lane_tail,
+  input  logic [LINKS-1:0]           lane_full,
+  input  logic [LINKS-1:0]           lane_error,
+  input  logic [LINKS*PORTS-1:0]     lane_dest,
+  input  logic [LINKS-1:0]           lane_active,
+
+  output logic [LINKS*BEAT_BITS-1:0] spine_data,
+  output logic [LINKS-1:0]           spine_head,
+  output logic [LINKS-1:0]           spine_tail,
+  output logic [LINKS-1:0]           spine_full,
+  output logic [LINKS-1:0]           spine_error,
+  output logic [PAIRS*2*LINKS-1:0]   spine_dest,
+
+  input  logic [PORTS-1:0]           pair_queue_free,
+  input  logic [PORTS-1:0]           pair_queue_ready,
+  output logic [PORTS-1:0]           queue_free,
+  output logic [PORTS-1:0]           queue_ready
+);
+
+  logic [LINKS*PORTS-1:0] middle_dest;
+
+  // Register every lane in the middle of the die
+  for (genvar l = 0; l < LINKS; l++) begin : g_lane
+    spine_lane u_lane (
+      .clk       (clk),
+      .rst       (rst),
+      .test_en   (test_en),
+      .in_data   (lane_data[l*BEAT_BITS +: BEAT_BITS]),
+      .in_head   (lane_head[l]),
+      .in_tail   (lane_tail[l]),
+      .in_full   (lane_full[l]),
+      .in_error  (lane_error[l]),
+      .in_dest   (lane_dest[l*PORTS +: PORTS]),
+      .in_active (lane_active[l]),
+      .out_data  (spine_data[l*BEAT_BITS +: BEAT_BITS]),
+      .out_head  (spine_head[l]),
+      .out_tail  (spine_tail[l]),
+      .out_full  (spine_full[l]),
+      .out_error (spine_error[l]),
+      .out_dest  (middle_dest[l*PORTS +: PORTS])
+    );
+  end
+
+  // Give each partition its two destination bits of every lane
+  for (genvar p = 0; p < PAIRS; p++) begin : g_pair
+    for (genvar l = 0; l < LINKS; l++) begin : g_lane_bits
+      assign spine_dest[p*2*LINKS + 2*l +: 2] = middle_dest[l*PORTS + 2*p +: 2];
+    end
+  end
+
+  // Register the freed beats and ready bits on their way back
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_free <= '0;
+      queue_ready <= '0;
+    end else begin
+      queue_free <= pair_queue_free;
+      queue_ready <= pair_queue_ready;
+    end
+  end
+
+endmodule
