@@ -18,9 +18,9 @@ VAULT_PAIR_LOGS := $(VAULT_PAIR_BUILD)/logs
 VAULT_PAIR_KEYS := $(VAULT_PAIR_BUILD)/keys
 
 .PHONY: vault_pair vault_pair-synth vault_pair-floorplan vault_pair-place vault_pair-abstract \
-	vault_pair-picture vault_pair-check vault_pair-early FORCE
+	vault_pair-views vault_pair-picture vault_pair-check vault_pair-early FORCE
 
-vault_pair: vault_pair-place vault_pair-abstract vault_pair-check
+vault_pair: vault_pair-place vault_pair-abstract vault_pair-views vault_pair-check
 vault_pair-synth: $(VAULT_PAIR_BUILD)/synth.v
 vault_pair-floorplan: $(VAULT_PAIR_BUILD)/2_floorplan.odb
 vault_pair-place: $(VAULT_PAIR_BUILD)/3_place.def
@@ -70,6 +70,17 @@ $(VAULT_PAIR_KEYS)/abstract.key: $(VAULT_PAIR_BUILD)/3_place.def $(VAULT_PAIR_LI
 
 $(VAULT_PAIR_BUILD)/vault_pair.lef: $(VAULT_PAIR_KEYS)/abstract.key
 	$(call vault_pair_run,abstract,$(LAYOUT) flow/vault_pair/abstract.tcl)
+
+# Timing views, each corner in a session of its own
+VAULT_PAIR_VIEWS := $(foreach corner,SS TT FF,$(VAULT_PAIR_BUILD)/vault_pair_$(corner).lib)
+vault_pair-views: $(VAULT_PAIR_VIEWS)
+
+$(VAULT_PAIR_KEYS)/views.key: $(VAULT_PAIR_BUILD)/3_place.def $(VAULT_PAIR_SDC) $(VAULT_PAIR_LIB_TCL) \
+		flow/vault_pair/setup.tcl flow/vault_pair/views.tcl FORCE
+	$(vault_pair_key)
+
+$(VAULT_PAIR_BUILD)/vault_pair_%.lib: $(VAULT_PAIR_KEYS)/views.key
+	$(call vault_pair_run,views_$*,FLOW_CORNER=$* $(LAYOUT) flow/vault_pair/views.tcl)
 
 doc/img/vault_pair_place.png: $(VAULT_PAIR_BUILD)/3_place.def flow/lib/picture.tcl
 	$(call vault_pair_run,picture,FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_MACROS=fakeregfile_64x64 \

@@ -28,9 +28,9 @@ proc flow_set_wires {} {
     set_routing_layers -signal M2-$::block_top_layer -clock M4-$::block_top_layer
 }
 
-# Open a saved stage of the block with its constraints
-proc flow_open {database} {
-    flow_read_views SS
+# Open a saved stage of the block with its constraints, at the slow corner unless told
+proc flow_open {database {corner SS}} {
+    flow_read_views $corner
     read_db $database
     read_sdc $::block_sdc
     flow_set_wires
