@@ -1,0 +1,43 @@
+# Rawanga-XBAR
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include flow/vault_pair.mk
+include flow/xbar.mk
+-include model/model.mk
+
+.PHONY: help ci bench bench-fast early check-floorplan equivalence signoff signoff-vault_pair signoff-xbar clean
+
+help:
+	@echo "make ci          what CI runs: sign-off's design, bench and lock checks, the flow, early checks, equivalence"
+	@echo "make bench       sign-off's lock, design and bench checks"
+	@echo "make vault_pair  the partition's flow as far as it goes"
+	@echo "make xbar-place  the top's flow as far as it goes"
+	@echo "make model       the protocol models (outside CI)"
+	@echo "make signoff     every level from a clean build, then the whole sign-off"
+
+# Sign-off's function checks on the sources
+bench:
+	signoff run signoff/xbar.toml --only lock,design,bench --out build/signoff/bench
+
+# Sign-off's early checks on each level's placed layout
+early: vault_pair-early xbar-early
+
+# Hold the placed layouts to the floorplan and scan targets
+check-floorplan: vault_pair-check xbar-check
+
+ci:
+	scripts/ci.sh
+
+signoff: signoff-vault_pair signoff-xbar
+
+signoff-vault_pair: vault_pair
+	signoff run signoff/vault_pair.toml
+
+signoff-xbar: xbar-place
+	signoff run signoff/xbar.toml
+
+clean:
+	rm -rf build/*
