@@ -49,8 +49,9 @@ foreach inst [$block getInsts] {
         lappend cells $inst
     }
 }
+# Placement starts at 63% and its repairs add a few points.
 set utilization [expr {100.0 * $used / $core_area}]
-check {$utilization >= 55 && $utilization <= 75} [format "utilization %.1f%% lies in 55..75%%" $utilization]
+check {$utilization >= 63 && $utilization <= 70} [format "utilization %.1f%% lies in 63..70%%" $utilization]
 
 # Macro columns: port 0 mirrored against the west edge, port 1 upright against the east edge,
 # each stacked 0, 2, 1, 3 from the south
