@@ -22,7 +22,7 @@ module allocator
   logic [PORTS-1:0]       busy;
   logic [6:0]             credit [PORTS];
   logic [2:0]             busy_left [PORTS];
-  logic [1:0]             pointer [PORTS];
+  logic [LINKS-1:0]       after_last [PORTS];
   logic [LINKS-1:0]       win [PORTS];
   logic [PORTS-1:0]       port_granted;
   logic [LINKS-1:0]       link_grant [PORTS];
@@ -40,6 +40,9 @@ module allocator
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     logic [LINKS-1:0] candidate;
+    logic [LINKS-1:0] candidate_after;
+    logic [LINKS-1:0] pick_after;
+    logic [LINKS-1:0] pick_any;
     logic [6:0]       credit_kept;
     logic [6:0]       credit_after [LINKS];
     logic [LINKS-1:0] after_ok;
@@ -49,20 +52,15 @@ module allocator
     logic [2:0]       busy_next;
     logic             eligible_next;
 
-    // Pick one requesting link round robin, starting at the pointer
+    // Pick one requesting link round robin: the lowest link past the last winner, else the lowest
     for (genvar l = 0; l < LINKS; l++) begin : g_candidate
       assign candidate[l] = request_dest[l*PORTS+p] & eligible[p] & ready_q[p];
     end
 
-    always_comb begin
-      win[p] = '0;
-      for (int k = LINKS - 1; k >= 0; k--) begin
-        if (candidate[(32'(pointer[p]) + k) % LINKS]) begin
-          win[p] = '0;
-          win[p][(32'(pointer[p]) + k) % LINKS] = 1'b1;
-        end
-      end
-    end
+    assign candidate_after = candidate & after_last[p];
+    assign pick_after = candidate_after & (~candidate_after + LINKS'(1));
+    assign pick_any = candidate & (~candidate + LINKS'(1));
+    assign win[p] = (candidate_after != '0) ? pick_after : pick_any;
 
     assign port_granted[p] = |win[p];
     assign link_grant[p] = win[p];
@@ -108,13 +106,9 @@ module allocator
     // Move the pointer past the winner
     always_ff @(posedge clk) begin
       if (rst) begin
-        pointer[p] <= 2'd0;
-      end else begin
-        for (int l = 0; l < LINKS; l++) begin
-          if (win[p][l]) begin
-            pointer[p] <= 2'((l + 1) % LINKS);
-          end
-        end
+        after_last[p] <= '1;
+      end else if (port_granted[p]) begin
+        after_last[p] <= ~((win[p] << 1) - LINKS'(1)) & ~win[p];
       end
     end
 

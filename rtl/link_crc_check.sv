@@ -29,14 +29,12 @@ module link_crc_check
   logic                 first_q;
   logic                 odd_q;
   logic [31:0]          full_term_q;
-  logic [31:0]          tail_term_q;
-  logic [31:0]          received_q;
+  logic [31:0]          expected_q;
   logic [31:0]          state;
 
-  logic [31:0]          state_in;
   logic [31:0]          state_beat;
   logic [31:0]          state_flit;
-  logic [31:0]          tail_crc;
+  logic [31:0]          state_tail;
 
   assign low_flit = data[FLIT_BITS-1:0];
   assign high_flit = data[BEAT_BITS-1:FLIT_BITS];
@@ -67,20 +65,19 @@ module link_crc_check
       first_q <= first;
       odd_q <= odd;
       full_term_q <= full_term;
+      // Fold the received field into the tail term, so the compare sees the state alone
       if (odd) begin
-        tail_term_q <= odd_tail_term;
-        received_q <= low_flit[TAIL_CRC_MSB:TAIL_CRC_LSB];
+        expected_q <= odd_tail_term ^ low_flit[TAIL_CRC_MSB:TAIL_CRC_LSB];
       end else begin
-        tail_term_q <= even_tail_term;
-        received_q <= high_flit[TAIL_CRC_MSB:TAIL_CRC_LSB];
+        expected_q <= even_tail_term ^ high_flit[TAIL_CRC_MSB:TAIL_CRC_LSB];
       end
     end
   end
 
-  // Advance the state, which restarts at every header
-  assign state_in = first_q ? 32'd0 : state;
-  assign state_beat = crc_beat(state_in, {BEAT_BITS{1'b0}});
-  assign state_flit = crc_flit(state_in, {FLIT_BITS{1'b0}});
+  // Advance the state, which restarts at every header. The restart is applied after the
+  // state's own trees to keep the wide select off the compare path.
+  assign state_beat = crc_beat(state, {BEAT_BITS{1'b0}}) & {32{~first_q}};
+  assign state_flit = crc_flit(state, {FLIT_BITS{1'b0}}) & {32{~first_q}};
 
   always_ff @(posedge clk) begin
     if (step_q) begin
@@ -89,7 +86,7 @@ module link_crc_check
   end
 
   // Compare at the tail
-  assign tail_crc = (odd_q ? state_flit : state_beat) ^ tail_term_q;
-  assign match = (tail_crc == received_q);
+  assign state_tail = odd_q ? state_flit : state_beat;
+  assign match = (state_tail == expected_q);
 
 endmodule

@@ -80,8 +80,6 @@ module link_read
 
   logic                 read_clk;
   logic [BEAT_BITS-1:0] read_data;
-  logic                 hold_clk;
-  logic [BEAT_BITS-1:0] hold;
   logic                 lane_clk;
 
   logic [7:0]           freed_binary;
@@ -198,18 +196,22 @@ module link_read
       request_loaded <= 1'b0;
       request_fresh <= 1'b0;
       request_valid <= 1'b0;
+      request_dest <= '0;
       header_pointer <= 8'd0;
     end else begin
       request_fresh <= load;
       if (load) begin
         request_loaded <= 1'b1;
         request_valid <= new_whole;
+        request_dest <= new_whole ? new_onehot : '0;
         header_pointer <= issued_pointer + 8'(new_beats);
       end else if (grant) begin
         request_loaded <= 1'b0;
         request_valid <= 1'b0;
+        request_dest <= '0;
       end else begin
         request_valid <= request_loaded & request_whole;
+        request_dest <= (request_loaded & request_whole) ? request_onehot : '0;
       end
     end
   end
@@ -224,8 +226,6 @@ module link_read
     end
   end
 
-  assign request_dest = request_valid ? request_onehot : '0;
-
   // Register the buffer's read data at its pins
   clock_gate u_read_gate (
     .clk     (clk),
@@ -236,18 +236,6 @@ module link_read
 
   always_ff @(posedge read_clk) begin
     read_data <= buffer_rdata;
-  end
-
-  // Keep a waiting header once its read data moves on
-  clock_gate u_hold_gate (
-    .clk     (clk),
-    .en      (request_fresh | rst),
-    .test_en (test_en),
-    .gclk    (hold_clk)
-  );
-
-  always_ff @(posedge hold_clk) begin
-    hold <= read_data;
   end
 
   // Stream the granted packet without a gap
@@ -304,19 +292,17 @@ module link_read
     end
   end
 
+  // Load the lane with each fresh header and body beat; a header that waits for its grant stays
+  // in the lane register, which the partitions ignore while no destination bit is set
   clock_gate u_lane_gate (
     .clk     (clk),
-    .en      (request_valid | (body_left != 3'd0) | rst),
+    .en      (request_fresh | (body_left != 3'd0) | rst),
     .test_en (test_en),
     .gclk    (lane_clk)
   );
 
   always_ff @(posedge lane_clk) begin
-    if ((body_left != 3'd0) || request_fresh) begin
-      lane_data <= read_data;
-    end else begin
-      lane_data <= hold;
-    end
+    lane_data <= read_data;
   end
 
   // Free each beat as it is launched
