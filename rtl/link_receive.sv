@@ -213,7 +213,7 @@ module link_receive
         close_check <= 1'b1;
       end else begin
         close_pointer <= header_pointer;
-        close_length <= length_ok ? length : 4'(2 * MAX_BEATS);
+        close_length <= length_ok ? length : 4'(MAX_FLITS);
         close_error <= ~length_ok;
         close_check <= length_ok;
       end

@@ -119,17 +119,8 @@ module vault_read
 
   assign available = distance - 7'(read_last);
 
-  // Take the length from a loaded header. A corrupt length is held to the largest packet
-  // so that the queue stays framed.
-  always_comb begin
-    length = queue_rdata[HDR_LNG_MSB:HDR_LNG_LSB];
-    if (length == 4'd0) begin
-      length = 4'd1;
-    end
-    if (length > 4'd10) begin
-      length = 4'd10;
-    end
-  end
+  // Take the length from a loaded header; the link unit stores only 1 to 9
+  assign length = queue_rdata[HDR_LNG_MSB:HDR_LNG_LSB];
 
   // Compare the visible beats with each packet size ahead of the header, since the macro's
   // read data arrives late in the cycle
@@ -260,7 +251,7 @@ module vault_read
   assert property (@(posedge clk) disable iff (rst !== 1'b0) active && $past(active) |-> $countones(freed_gray ^ $past(freed_gray)) <= 1)
     else $error("freed pointer changed more than one bit");
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) active && loaded && at_head |-> queue_rdata[3:0] inside {[4'd1:4'd10]})
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) active && loaded && at_head |-> queue_rdata[3:0] inside {[4'd1:4'd9]})
     else $error("header length out of range");
 
 endmodule
