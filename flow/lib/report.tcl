@@ -14,3 +14,41 @@ proc report_stage {stage} {
     puts "$stage: [read $summary]"
     close $summary
 }
+
+# Return the worst slack and the sum of the negative slacks of one corner, setup (max) or
+# hold (min), from the list of failing checks
+proc scene_slack {corner delay} {
+    set kind [expr {$delay eq "max" ? "-max_delay" : "-min_delay"}]
+    with_output_to_variable text [list report_checks -scenes $corner -path_delay $delay \
+        -group_path_count 1 -format slack_only -digits 3]
+    set worst ""
+    foreach {- value} [regexp -all -inline {(-?[0-9]+\.[0-9]+)\s*\n} $text] {
+        if {$worst eq "" || $value < $worst} {
+            set worst $value
+        }
+    }
+    with_output_to_variable text [list report_check_types -scenes $corner $kind -violators -digits 3]
+    set total 0.0
+    foreach {- value} [regexp -all -inline {(-[0-9]+\.[0-9]+) \(VIOLATED\)} $text] {
+        set total [expr {$total + $value}]
+    }
+    return [list $worst $total]
+}
+
+# Write the setup and hold slack of each corner, with the worst paths of each
+proc report_stage_corners {stage} {
+    set lines {}
+    foreach scene [sta::scenes] {
+        set corner [$scene name]
+        lassign [scene_slack $corner max] setup_wns setup_tns
+        lassign [scene_slack $corner min] hold_wns hold_tns
+        lappend lines [format "%-4s setup wns %8.1f tns %9.1f  hold wns %8.1f tns %9.1f" \
+            $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+        report_checks -scenes $corner -path_delay max -group_path_count 5 -digits 1 > $::report_dir/${stage}_${corner}_setup.txt
+        report_checks -scenes $corner -path_delay min -group_path_count 5 -digits 1 > $::report_dir/${stage}_${corner}_hold.txt
+    }
+    set file [open $::report_dir/${stage}_corners.txt w]
+    puts $file [join $lines \n]
+    close $file
+    puts "$stage corners:\n[join $lines \n]"
+}

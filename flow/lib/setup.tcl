@@ -36,3 +36,20 @@ proc flow_open {database {corner SS}} {
     flow_set_wires
     set_dont_use $::kit_dont_use
 }
+
+# Open a saved stage with one scene for each of several corners, the first for setup
+proc flow_open_corners {database corners} {
+    define_corners {*}$corners
+    foreach lef [kit_lefs $::block_vts $::block_macros] {
+        read_lef $lef
+    }
+    foreach corner $corners {
+        foreach lib [kit_liberty $corner $::block_vts $::block_macros] {
+            read_liberty -corner $corner $lib
+        }
+    }
+    read_db $database
+    read_sdc $::block_sdc
+    flow_set_wires
+    set_dont_use $::kit_dont_use
+}

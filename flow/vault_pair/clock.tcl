@@ -1,0 +1,59 @@
+# vault_pair clock trees
+
+source flow/lib/setup.tcl
+source flow/lib/clock.tcl
+source flow/lib/report.tcl
+source flow/vault_pair/setup.tcl
+flow_open_corners $block_dir/3_place.odb {SS FF}
+
+# Take the queue macros' clock pins off their gates, so that the tree builder balances the
+# registers alone and does not start a macro tree of its own
+set macro_clocks [macro_clock_pins_detach $block_macros {wclk rclk}]
+
+# Build the three trees
+# The buffers stand on M5 estimates (the session's wire values). The skew bound keeps the
+# builder from spending skew on timing, and the core tree is kept shallow because the top
+# balances its own tree to this latency.
+estimate_parasitics -placement
+clock_tree_synthesis -max_skew 15 -sink_clustering_size 24 -sink_clustering_max_diameter 20 \
+    -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+    -root_buf BUFx16f_ASAP7_75t_SL -apply_ndr none
+
+# Hang each macro gate on the register tree where the macros' clock leads the registers of
+# the same clock by about 30 ps at the slow corner. The registers that launch the macros'
+# address and data then meet the 50 ps hold of the macro pins with few buffers, and the read
+# data leaves early. A strong gate and a buffer at each macro carry the edge along the column.
+macro_clock_pins_attach $macro_clocks
+macro_gate_buffers BUFx12f_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL
+detailed_placement
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $block_sdc
+foreach {clock port} {CCLK cclk VCLK vclk} {
+    gates_lead [macro_gates] $clock $port 30 SS
+}
+
+# Clock the lane-select registers 10 ps ahead of the mean. The spine's inputs reach them
+# through one AND-OR gate and are timed from the mean arrival with no hold budget, so this
+# spares a hold buffer on each of their 512 inputs.
+gates_lead [lmap inst [get_cells -hier *u_select.u_data_gate.u_icg] { get_name $inst }] CCLK cclk 10 SS
+
+# Time the ports from the built tree and repair
+set ::clock_tree_built 1
+read_sdc $block_sdc
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 10 -skip_last_gasp
+# Free the hold cells, which the kit bars elsewhere, because they give the most delay for
+# their area
+unset_dont_use [get_lib_cells HB*]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -warn_on_max_buffer_count
+set_dont_use $kit_dont_use
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_trees 4_cts
+report_stage 4_cts
+report_stage_corners 4_cts
+write_db $block_dir/4_cts.odb
