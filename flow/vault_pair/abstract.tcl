@@ -2,7 +2,7 @@
 
 source flow/lib/setup.tcl
 source flow/vault_pair/setup.tcl
-flow_open $block_dir/3_place.odb
+flow_open $block_dir/6_final.odb
 
 # Block every layer up to the top one over the core, so that the top routes only above the
 # partition and reaches its pins in the margin at the edge

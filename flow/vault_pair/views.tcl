@@ -5,8 +5,9 @@ source flow/vault_pair/setup.tcl
 
 # Read the constraints without the driver at the inputs, which the top adds itself
 set abstract_views 1
+set ::clock_tree_built 1
 set corner [flow_env FLOW_CORNER SS]
-flow_open $block_dir/3_place.odb $corner
+flow_open $block_dir/6_final.odb $corner
 
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
 write_timing_model -library_name vault_pair_$corner $block_dir/vault_pair_$corner.lib
