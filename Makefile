@@ -4,6 +4,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 include tools/tools.mk
+include tools/checks.mk
 include flow/vault_pair.mk
 include flow/xbar.mk
 -include model/model.mk
@@ -41,3 +42,14 @@ signoff-xbar: xbar-place
 
 clean:
 	rm -rf build/*
+
+# Four-state reset check of both levels. FOUR_STATE_CASE swaps in a broken copy from tests/cases.
+.PHONY: four-state four-state-catch
+four-state:
+	FOUR_STATE_CASE=$(FOUR_STATE_CASE) FOUR_STATE_SEEDS="$(FOUR_STATE_SEEDS)" \
+		scripts/four_state.sh vault_pair xbar
+
+# The reset check must fail on a register whose reset line is deleted
+four-state-catch:
+	scripts/expect_failure.sh "is unknown" \
+		$(MAKE) --no-print-directory four-state FOUR_STATE_CASE=four_state_vault_valid FOUR_STATE_SEEDS=1
