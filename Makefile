@@ -43,8 +43,9 @@ signoff-xbar: xbar-place
 clean:
 	rm -rf build/*
 
+.PHONY: four-state four-state-catch scan-flush scan-flush-catch
+
 # Four-state reset check of both levels. FOUR_STATE_CASE swaps in a broken copy from tests/cases.
-.PHONY: four-state four-state-catch
 four-state:
 	FOUR_STATE_CASE=$(FOUR_STATE_CASE) FOUR_STATE_SEEDS="$(FOUR_STATE_SEEDS)" \
 		scripts/four_state.sh vault_pair xbar
@@ -53,3 +54,12 @@ four-state:
 four-state-catch:
 	scripts/expect_failure.sh "is unknown" \
 		$(MAKE) --no-print-directory four-state FOUR_STATE_CASE=four_state_vault_valid FOUR_STATE_SEEDS=1
+
+# Scan shift through every chain of the partition's final netlist
+scan-flush: $(VAULT_PAIR_BUILD)/6_final.def
+	PLATFORM_DIR=$(PLATFORM_DIR) scripts/scan_flush.sh vault_pair
+
+# The scan check must fail on a copy of the netlist with one scan input of chain 1 left open
+scan-flush-catch: $(VAULT_PAIR_BUILD)/6_final.def
+	PLATFORM_DIR=$(PLATFORM_DIR) SCAN_CUT=1 scripts/expect_failure.sh "do not shift" \
+		scripts/scan_flush.sh vault_pair
