@@ -114,19 +114,19 @@ module allocator
 
     // Check the credit range and the grant conditions
     property p_credit_range;
-      @(posedge clk) disable iff (rst)
+      @(posedge clk) disable iff (rst !== 1'b0)
         credit[p] <= FULL_CREDIT;
     endproperty
     a_credit_range: assert property (p_credit_range);
 
     property p_one_grant_per_port;
-      @(posedge clk) disable iff (rst)
+      @(posedge clk) disable iff (rst !== 1'b0)
         $onehot0(win[p]);
     endproperty
     a_one_grant_per_port: assert property (p_one_grant_per_port);
 
     property p_grant_conditions;
-      @(posedge clk) disable iff (rst)
+      @(posedge clk) disable iff (rst !== 1'b0)
         port_granted[p] |-> (ready_q[p] && (credit[p] >= 7'(CREDIT_THRESHOLD)) && !busy[p]);
     endproperty
     a_grant_conditions: assert property (p_grant_conditions);
@@ -149,7 +149,7 @@ module allocator
     end
 
     property p_one_grant_per_link;
-      @(posedge clk) disable iff (rst)
+      @(posedge clk) disable iff (rst !== 1'b0)
         $onehot0(granting_ports);
     endproperty
     a_one_grant_per_link: assert property (p_one_grant_per_link);

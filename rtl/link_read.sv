@@ -341,25 +341,25 @@ module link_read
   end
 
   property p_fixed_read_latency;
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
       (lane_active && launch_fixed) |-> (launch_pointer == $past(issued_pointer, 2));
   endproperty
   a_fixed_read_latency: assert property (p_fixed_read_latency);
 
   property p_grant_needs_request;
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
       grant |-> (request_valid && (body_left == 3'd0));
   endproperty
   a_grant_needs_request: assert property (p_grant_needs_request);
 
   property p_freed_steps_by_one;
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
       !$past(clear) |-> $onehot0(freed_gray ^ $past(freed_gray));
   endproperty
   a_freed_steps_by_one: assert property (p_freed_steps_by_one);
 
   property p_onehot_request;
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
       $onehot0(request_dest);
   endproperty
   a_onehot_request: assert property (p_onehot_request);

@@ -394,19 +394,19 @@ module link_receive
 
   // Check framing and pointer invariants
   property p_one_write_source;
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
       $onehot0({header_write, cut_write, body_keep});
   endproperty
   a_one_write_source: assert property (p_one_write_source);
 
   property p_visible_steps_by_one;
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
       !$past(clear) |-> $onehot0(visible_gray ^ $past(visible_gray));
   endproperty
   a_visible_steps_by_one: assert property (p_visible_steps_by_one);
 
   property p_tokens_bounded;
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
       (phy_tokens <= 8'(IB_DEPTH)) && (pending <= 8'(IB_DEPTH));
   endproperty
   a_tokens_bounded: assert property (p_tokens_bounded);
