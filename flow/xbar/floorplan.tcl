@@ -122,16 +122,27 @@ foreach entry $sorted {
 puts [format "buffer macros: columns from x %.3f, rows at y %.3f and %.3f" \
     [expr {$core_margin + $link_margin}] $lower_bottom $upper_bottom]
 
-# Cut rows and place taps
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-    -halo_width_x 1.08 -halo_width_y 1.08
-
-# Keep the partition channels free
-# Nothing crosses between partitions, and their spine pins are fed from the north, so the 4 um
-# channels and the strip under each partition hold only the vault pin registers.
-foreach pair [lsort -integer [array names pair_span]] {
-    if {$pair == 7} continue
-    set left [lindex $pair_span($pair) 1]
-    set right [lindex $pair_span([expr {$pair + 1}]) 0]
-    create_blockage -region [list $left $row_bottom $right $row_top]
+# Hold the spine's middle bank at the die's centre line
+# The middle registers drive every partition's spine pins, from the west end of the row to the east
+# end, so they stand within 45 um of x = 274 um near the bottom of the north band, 8 um clear of the
+# partition row for the wires that drop into it. Left free, timing-driven placement pulls them west
+# toward the link units and leaves 420 um to the far partition.
+set middle [odb::dbRegion_create $block spine_middle]
+$middle setRegionType INCLUSIVE
+odb::dbBox_create $middle [expr {round(($die_width / 2 - 45.0) * $micron)}] [expr {round(($row_top + 8.0) * $micron)}] \
+    [expr {round(($die_width / 2 + 45.0) * $micron)}] [expr {round(($row_top + 48.0) * $micron)}]
+set group [odb::dbGroup_create $middle spine_middle]
+set members 0
+foreach inst [$block getInsts] {
+    if {[string match u_spine.* [$inst getName]]} {
+        $group addInst $inst
+        incr members
+    }
 }
+puts "spine middle bank: $members cells within 45 um of x = [expr {$die_width / 2}] um"
+
+# Cut rows and place taps
+# A horizontal halo of 2.2 um leaves the 4 um channels between partitions without rows, since nothing
+# crosses between partitions, and keeps cells clear of the buffer macros' pin edges.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x 2.2 -halo_width_y 1.08

@@ -9,11 +9,8 @@ read_lef $platform/lef/fakeregfile_128x64.lef
 read_lef $::env(XBAR_PAIR_LEF)
 read_def $::env(XBAR_DEF)
 
-# Draw cells and macros over the upper supply layers
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Layers/M1" visible false
-gui::set_display_controls "Layers/M2" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Misc/Instances/*" visible true
-save_image -resolution 0.5 $::env(XBAR_IMAGE)
+# Draw cells and macros without the supply grid
+save_image -resolution 0.27 \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Layers/M1 false} -display_option {Layers/M2 false} \
+    $::env(XBAR_IMAGE)
