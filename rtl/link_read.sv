@@ -69,6 +69,9 @@ module link_read
   logic [PORTS-1:0]     new_onehot;
   logic [7:0]           new_available;
   logic                 new_whole;
+  logic [7:0]           next_header [1:MAX_BEATS];
+  logic [MAX_BEATS:1]   whole_at;
+  logic [7:0]           new_header_pointer;
   logic [7:0]           request_available;
   logic                 request_whole;
 
@@ -185,7 +188,33 @@ module link_read
   assign new_beats = 3'((new_length + 4'd1) >> 1);
   assign new_onehot = PORTS'(1) << buffer_rdata[HDR_VAULT_MSB:HDR_VAULT_LSB];
   assign new_available = visible_binary - issued_pointer;
-  assign new_whole = (new_available > 8'd4) | (new_available[2:0] >= new_beats);
+
+  // Work out the next header and the visible check for every packet size while the macro
+  // reads, so that its late read data only selects among them
+  for (genvar k = 1; k <= MAX_BEATS; k++) begin : g_size
+    assign next_header[k] = issued_pointer + 8'(k);
+    assign whole_at[k] = new_available >= 8'(k);
+  end
+
+  always_comb begin
+    case (new_beats)
+      3'd1: new_header_pointer = next_header[1];
+      3'd2: new_header_pointer = next_header[2];
+      3'd3: new_header_pointer = next_header[3];
+      3'd4: new_header_pointer = next_header[4];
+      default: new_header_pointer = next_header[5];
+    endcase
+  end
+
+  always_comb begin
+    case (new_beats)
+      3'd1: new_whole = whole_at[1];
+      3'd2: new_whole = whole_at[2];
+      3'd3: new_whole = whole_at[3];
+      3'd4: new_whole = whole_at[4];
+      default: new_whole = whole_at[5];
+    endcase
+  end
 
   assign request_available = visible_binary - request_pointer;
   assign request_whole = (request_available > 8'd4) | (request_available[2:0] >= request_beats);
@@ -204,7 +233,7 @@ module link_read
         request_loaded <= 1'b1;
         request_valid <= new_whole;
         request_dest <= new_whole ? new_onehot : '0;
-        header_pointer <= issued_pointer + 8'(new_beats);
+        header_pointer <= new_header_pointer;
       end else if (grant) begin
         request_loaded <= 1'b0;
         request_valid <= 1'b0;
