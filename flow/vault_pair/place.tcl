@@ -13,6 +13,9 @@ global_placement -density 0.70 -random_seed 1
 scan_stitch {scan_in[0] scan_in[1] scan_in[2] scan_in[3]} \
     {scan_out[0] scan_out[1] scan_out[2] scan_out[3]} {cclk vclk rclk} DLLx1_ASAP7_75t_R 5.4
 
+# Buffer the ports, so that no pin drives or loads logic straight from outside
+buffer_ports -inputs -outputs
+
 # Place again for timing with the chains in
 global_placement -timing_driven -skip_initial_place -density 0.70 -random_seed 1
 

@@ -1,0 +1,13 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2
+vault_pair_1,vault_pair,3_place,-43.2,-611.1,,,,2705
+vault_pair_1,vault_pair,4_cts,-0.4,-0.4,-20.2,,,2887
+vault_pair_1,vault_pair,5_1_grt,-9.8,-22.7,5.2,0,,2934
+vault_pair_1,vault_pair,5_2_route,-5.2,-7.2,4.1,0,0,2934
+vault_pair_1,vault_pair,5_3_eco,3.4,0.0,4.5,0,0,2936
+vault_pair_1,vault_pair,6_final,3.4,0.0,4.5,0,0,2936
+vault_pair_2,vault_pair,3_place,-44.5,-692.1,,,,2800
+vault_pair_2,vault_pair,4_cts,0.3,0.0,5.8,,,2932
+vault_pair_2,vault_pair,5_1_grt,-2.5,-5.4,6.0,0,,2967
+vault_pair_2,vault_pair,5_2_route,1.6,0.0,5.2,0,0,2967
+vault_pair_2,vault_pair,5_3_eco,4.3,0.0,5.5,0,0,2988
+vault_pair_2,vault_pair,6_final,4.2,0.0,5.6,0,0,2988

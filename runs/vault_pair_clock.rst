@@ -1,0 +1,62 @@
+vault_pair: clock trees
+=======================
+
+The three trees are built from the placed layout under a skew bound of 15 ps with SLVT
+buffers (BUFx4 to BUFx16f) on M5 wire estimates. Before the build the queue macros' clock
+pins are taken off their gates, so the builder balances registers alone. After it they are
+put back, and each macro gate is hung on the register tree where the macros' clock leads the
+mean register latency, because the registers that launch the macros' address and data then
+meet the macros' 50 ps hold with fewer buffers. Ports are then timed from the built tree, and
+setup and hold are repaired at SS and FF together.
+
+The first try left each macro gate (ICGx1) driving its column of four macros, 112 um of wire,
+alone. The macros' clock came at about 1,000 ps against 140 ps at the registers, and hold
+repair stopped at its buffer cap (RSZ-0060) after 1,900 buffers. A stronger gate (ICGx8DC) and
+a BUFx12f beside each macro's clock pin brought the macros to 135 to 172 ps at SS. The gate
+search was then kept off the port's own net: hung there, a gate's wire slowed the whole core
+tree from 155 to 199 ps.
+
+.. code-block:: text
+
+   [INFO CTS-0901]  Latency 156.5 - 161.8 ps, skew 5.4 ps, largest slew at a register 36.5 ps
+   clock: u_port0.u_wclk_gate.u_icg on clknet_0_cclk, its sinks at 168.8 ps (were 266.1), registers at 154.7 ps
+   clock: u_port0.u_rclk_gate.u_icg on clknet_0_vclk, its sinks at 170.1 ps (were 247.5), registers at 141.8 ps
+   [INFO RSZ-0046] Found 948 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1769 hold buffers.
+
+Of the hold endpoints at FF before repair, 501 are the lane-select registers' D pins and 305
+the macros' write data. A spine input reaches its register through one AND-OR gate (12 ps at
+FF) and is timed from the mean arrival with no hold budget, while the lane-select registers sit
+behind their own gate 10 to 20 ps after the mean. Hanging that gate nearer the root gained
+nothing, since it already hangs one buffer below it. The CCLK macros still come 14 to 17 ps
+after the mean at SS, so the write pins also take buffers.
+
+==========================  ====================  ====================
+figure                      ICGx1 alone           gate, buffers, lead
+==========================  ====================  ====================
+macro clock, CCLK (SS)      1,059 ps              169 ps
+macro clock, VCLK (SS)      1,055 ps              135 to 170 ps
+hold buffers after CTS      1,908 (cap reached)   1,769
+hold WNS after CTS (FF)     -26.8 ps              +5.6 ps
+setup WNS after CTS (SS)    -10.6 ps              +0.2 ps
+==========================  ====================  ====================
+
+On the routed layout (extracted, one corner a session):
+
+=======  ======  ===================  ===================  ==========
+clock    corner  insertion            skew (limit)         registers
+=======  ======  ===================  ===================  ==========
+CCLK     SS      143.2 to 161.4 ps    18.1 ps (120)        2,053
+CCLK     FF      85.7 to 105.8 ps     20.1 ps (120)        2,053
+VCLK     SS      101.2 to 127.6 ps    26.5 ps (60)         552
+VCLK     FF      61.9 to 83.2 ps      21.3 ps (60)         552
+RCLK     SS      61.9 to 63.5 ps      1.6 ps               146
+SCLK     SS      61.9 to 161.4 ps     99.5 ps (120)        2,751
+=======  ======  ===================  ===================  ==========
+
+Hold buffers came to 5.8% of cell area (2,502 cells, 169.9 of 2,936 um2) and SLVT to 27.3%
+of cells. scan_en keeps the buffer tree that placement's repair gave it. Not done: clocking
+the lane-select registers ahead of the mean, which would spare most of the spine's hold
+buffers, and a check of clock-pin slew, since the constraints set no clock-path slew limit.
+In a rerun from make the clock stage ended with hold at -20 ps (SS) and -15 ps (FF), which
+global route's repair closed.
