@@ -93,12 +93,6 @@ for {set pair 0} {$pair < 8} {incr pair} {
     set_false_path -hold -from [get_ports vrst${pair}_n]
 }
 
-# Bound the scan outputs
-# The test controller reads scan_out only in shift, so in this mode the pins keep a bound of half the
-# shift period and no hold check.
-set_max_delay 5000 -ignore_clock_latency -to [get_ports {scan_out[*]}]
-set_false_path -hold -to [get_ports {scan_out[*]}]
-
 # Time ports from the mean clock arrival
 source /opt/signoff/sdc.tcl
 
@@ -134,3 +128,9 @@ set_input_delay {*}$outside -min 0 $words
 set words [get_ports {ring_out_valid ring_out_data[*] ring_ready}]
 set_output_delay {*}$outside -max 5000 $words
 set_output_delay {*}$outside -min 0 $words
+
+# Scan outputs
+# The chains are stitched to end on core-clock flops, so the pins keep half a core period.
+set outside [at_mean_arrival CCLK]
+set_output_delay {*}$outside -max [expr {0.5 * $core_period}] [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
