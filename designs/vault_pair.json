@@ -97,8 +97,7 @@
   "flow": {
     "config": "flow/vault_pair.mk",
     "sdc": [
-      "constraints/vault_pair_func.sdc",
-      "constraints/vault_pair_shift.sdc"
+      "constraints/vault_pair_func.sdc"
     ]
   },
   "goal": {

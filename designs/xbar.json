@@ -213,8 +213,7 @@
   "flow": {
     "config": "flow/xbar.mk",
     "sdc": [
-      "constraints/xbar_func.sdc",
-      "constraints/xbar_shift.sdc"
+      "constraints/xbar_func.sdc"
     ]
   },
   "goal": {
