@@ -1,0 +1,37 @@
+# Equivalence of each level's last netlist with the RTL
+#
+# tools/equivalence.sh synthesizes again with the stages that guide the checker, requires the
+# flow's netlist byte for byte, writes the reference and the job, and proves the netlist of
+# the layout that the flow wrote last. The checker runs on four threads for at most
+# EQUIVALENCE_BUDGET seconds a level.
+
+EQUIVALENCE_THREADS ?= 4
+EQUIVALENCE_BUDGET ?= 1200
+
+# The partition's last layout, with scan flops and stitched chains
+VAULT_PAIR_EQ_LAYOUT ?= $(VAULT_PAIR_BUILD)/6_final.def
+
+# The top's layout, with the partition as a box; its synthesized netlist until it is placed
+XBAR_EQ_LAYOUT ?= $(XBAR_BUILD)/placed.def
+
+.PHONY: equivalence-vault_pair equivalence-xbar equivalence-catch
+
+equivalence-vault_pair:
+	@PLATFORM_DIR=$(PLATFORM_DIR) EQ_TOP=vault_pair EQ_RTL="$(VAULT_PAIR_RTL)" \
+		EQ_SDC=constraints/vault_pair_func.sdc EQ_MACROS=fakeregfile_64x64 EQ_BLACKBOX= \
+		EQ_CLOCKS="cclk vclk rclk" EQ_FLOW_NETLIST=$(VAULT_PAIR_BUILD)/synth.v \
+		EQ_LAYOUT=$(VAULT_PAIR_EQ_LAYOUT) EQ_BLOCK_LEFS= \
+		EQ_THREADS=$(EQUIVALENCE_THREADS) EQ_BUDGET=$(EQUIVALENCE_BUDGET) \
+		tools/equivalence.sh vault_pair
+
+equivalence-xbar:
+	@PLATFORM_DIR=$(PLATFORM_DIR) EQ_TOP=xbar EQ_RTL="$(XBAR_RTL)" \
+		EQ_SDC=constraints/xbar_func.sdc EQ_MACROS=fakeregfile_128x64 EQ_BLACKBOX=vault_pair \
+		EQ_CLOCKS="cclk lclk0 lclk1 lclk2 lclk3 $(foreach pair,0 1 2 3 4 5 6 7,vclk$(pair)) rclk sclk" \
+		EQ_FLOW_NETLIST=$(XBAR_BUILD)/synth.v EQ_LAYOUT=$(XBAR_EQ_LAYOUT) EQ_BLOCK_LEFS=$(XBAR_PAIR_LEF) \
+		EQ_THREADS=$(EQUIVALENCE_THREADS) EQ_BUDGET=$(EQUIVALENCE_BUDGET) \
+		tools/equivalence.sh xbar
+
+# The check must fail on a copy of the partition's netlist with inverters made buffers
+equivalence-catch:
+	scripts/expect_failure.sh "not proven" $(MAKE) --no-print-directory equivalence-vault_pair EQ_FAULT=1
