@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include tools/checks.mk
+include tools/equivalence.mk
 include flow/vault_pair.mk
 include flow/xbar.mk
 -include model/model.mk
@@ -31,6 +32,12 @@ check-floorplan: vault_pair-check xbar-check
 
 ci:
 	scripts/ci.sh
+
+# Prove each level's last netlist equal to the RTL, both levels even if one fails
+equivalence:
+	@status=0; \
+	for level in vault_pair xbar; do $(MAKE) --no-print-directory equivalence-$$level || status=1; done; \
+	exit $$status
 
 signoff: signoff-vault_pair signoff-xbar
 
