@@ -39,6 +39,16 @@ equivalence:
 	for level in vault_pair xbar; do $(MAKE) --no-print-directory equivalence-$$level || status=1; done; \
 	exit $$status
 
+.PHONY: flow-gate flow-gate-catch
+
+# Judge each level's flow reports: constraints, endpoints, supplies, macros, slack, overflow, routing
+flow-gate:
+	scripts/flow_gate.sh vault_pair xbar
+
+# The gate must pass the complete case and fail on negative setup slack that pending does not carry
+flow-gate-catch:
+	scripts/flow_gate.sh --cases
+
 signoff: signoff-vault_pair signoff-xbar
 
 signoff-vault_pair: vault_pair
