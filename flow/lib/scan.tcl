@@ -25,7 +25,9 @@ proc scan_driver {net} {
     return ""
 }
 
-# Return the clock port behind a register's clock pin, through buffers, inverters and gates
+# Return the clock port behind a register's clock pin, through buffers, inverters and gates. At
+# an AND-OR clock mux the functional clock on A1 is followed, so that a register keeps the
+# domain of its functional root, not the shift clock on B1.
 proc scan_clock_root {iterm} {
     set net [$iterm getNet]
     for {set depth 0} {$depth < 64} {incr depth} {
@@ -38,7 +40,7 @@ proc scan_clock_root {iterm} {
         }
         set next ""
         foreach input [[$driver getInst] getITerms] {
-            if {[$input isInputSignal] && [[$input getMTerm] getName] in {CLK A}} {
+            if {[$input isInputSignal] && [[$input getMTerm] getName] in {CLK A A1}} {
                 set next $input
             }
         }
