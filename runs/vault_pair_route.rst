@@ -44,8 +44,16 @@ hold buffers (share of area)     2,502 (5.79%)        2,232 (4.93%)
 SLVT share of cells              27.3%                27.2%
 cell area                        2,936 um2            2,988 um2
 overflow, router violations      0, 0                 0, 0
-ports without a buffer           113                  see below
+sign-off setup slack (worst)     +14.9 ps             +1.6 ps
+sign-off hold, func (worst)      -2.4 ps (4 ends)     met
+sign-off hold, shift (worst)     -28.7 ps (47 ends)   -36.1 ps (5 ends)
+sign-off electrical              113 unbuffered       pass
 ===============================  ===================  ===================
+
+The second routed layout passes electrical, clocks, constrained and exceptions. Five shift-mode
+ends still miss hold, all a ring node's counter request into a counter's synchronizer in the
+vault or core domain (RCLK tree against the deeper trees under SCLK). The sdc group fails only
+on the missing port entries of the scan and clock ports.
 
 Not run here: sign-off's layout, drc, lvs, power, ir and function groups. The macros' paths rest
 on their typical view and are estimates. The top's floorplan was not rebuilt with the narrower
