@@ -5,7 +5,8 @@ patience = 2
 
 [files]
 synth = "build/vault_pair/synth.v"
-def = "build/vault_pair/3_place.def"
+def = "build/vault_pair/6_final.def"
+gds = "build/vault_pair/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -18,6 +19,25 @@ sdc = ["constraints/vault_pair_shift.sdc"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
+
+# Drivers and loads of every port, clocks included
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Scan ports: half the core period in functional mode, half the shift period in shift
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.3545]
+output_ns = [0.0, 0.3545]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
 
 # Port budgets of the partition, shares of its clocks that the top leaves it
 [[timing.port]]
