@@ -75,6 +75,14 @@ for {set link 0} {$link < 4} {incr link} {
     set_false_path -hold -from [get_clocks LCLK$link] -to [get_clocks RCLK]
 }
 
+# Scan lockup latches
+# The flow stitches the chains with a lockup latch wherever a chain changes clock domain. In functional
+# mode scan_en is low, so no register captures what a latch passes, and the shift mode times these paths.
+set lockups [get_cells -quiet scan_lockup_*]
+if {[llength $lockups]} {
+    set_false_path -through [get_pins -of_objects $lockups -filter "direction == output"]
+}
+
 # Bound the reset pins
 # Each reset pin is asynchronous and enters a two-stage synchronizer in its own domain, so it keeps only a
 # bound of that domain's period and no hold check.

@@ -4,7 +4,7 @@
 # reruns when the hash of its inputs changes, as in the partition's stages.
 
 XBAR_BUILD ?= build/xbar
-XBAR_THREADS ?= 4
+XBAR_THREADS ?= 6
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 XBAR_RTL ?= rtl/xbar_pkg.sv rtl/lib/bit_sync.sv rtl/lib/gray_sync.sv rtl/lib/reset_sync.sv \
 	rtl/lib/clock_gate.sv rtl/lib/clock_mux.sv rtl/lib/buffer_handshake.sv rtl/input_buffer.sv \
@@ -16,25 +16,37 @@ XBAR_SDC := constraints/xbar_func.sdc constraints/xbar_shift.sdc
 XBAR_LOGS := $(XBAR_BUILD)/logs
 XBAR_KEYS := $(XBAR_BUILD)/keys
 
-# Take the partition's abstract and slow view once its flow has written them, else the planned outline
-XBAR_PAIR_BUILT := $(wildcard build/vault_pair/vault_pair.lef)
-XBAR_PAIR_LEF ?= $(if $(XBAR_PAIR_BUILT),$(XBAR_PAIR_BUILT),$(XBAR_BUILD)/vault_pair_outline.lef)
-XBAR_PAIR_LIB ?= $(wildcard build/vault_pair/vault_pair_SS.lib)
+# The partition's routed abstract, its timing views of each corner and its GDS. The top's keys hash
+# them, but they are no prerequisites, so that the top's stages never start the partition's flow:
+# make vault_pair builds them first.
+XBAR_PAIR_LEF ?= build/vault_pair/vault_pair.lef
+XBAR_PAIR_VIEWS := $(foreach corner,SS TT FF,$(dir $(XBAR_PAIR_LEF))vault_pair_$(corner).lib)
+XBAR_PAIR_GDS ?= $(dir $(XBAR_PAIR_LEF))6_final.gds
+XBAR_PAIR_FILES := $(XBAR_PAIR_LEF) $(XBAR_PAIR_VIEWS) $(XBAR_PAIR_GDS)
 
 XBAR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_OUT=$(XBAR_BUILD) FLOW_THREADS=$(XBAR_THREADS) \
-	XBAR_PAIR_LEF=$(XBAR_PAIR_LEF) XBAR_PAIR_LIB=$(XBAR_PAIR_LIB)
+	XBAR_PAIR_LEF=$(XBAR_PAIR_LEF)
+XBAR_LIB_TCL := flow/lib/kit.tcl flow/lib/setup.tcl flow/lib/report.tcl flow/xbar/setup.tcl
+XBAR_LAYOUT_INPUTS := $(XBAR_SDC) $(XBAR_LIB_TCL)
 
-.PHONY: xbar xbar-synth xbar-place xbar-picture xbar-check xbar-early
+.PHONY: xbar xbar-synth xbar-floorplan xbar-place xbar-clock xbar-grt xbar-route xbar-final xbar-gds \
+	xbar-picture xbar-check xbar-early
 
-xbar: xbar-place xbar-check
+xbar: xbar-check xbar-gds xbar-scripts
 xbar-synth: $(XBAR_BUILD)/synth.v
+xbar-floorplan: $(XBAR_BUILD)/2_floorplan.odb
 xbar-place: $(XBAR_BUILD)/placed.def
-xbar-picture: doc/img/xbar_place.png
+xbar-clock: $(XBAR_BUILD)/4_cts.odb
+xbar-grt: $(XBAR_BUILD)/5_1_grt.odb
+xbar-route: $(XBAR_BUILD)/5_2_route.odb
+xbar-final: $(XBAR_BUILD)/6_final.def
+xbar-gds: $(XBAR_BUILD)/6_final.gds
+xbar-picture: doc/img/xbar_place.png doc/img/xbar_route.png
 
 # Rewrite a key only when the hash of its inputs and of the tools' versions changes
 define xbar_key
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); $(TOOL_VERSIONS); } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^) $(XBAR_PAIR_FILES); $(TOOL_VERSIONS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
 endef
 
@@ -45,10 +57,6 @@ define xbar_run
 	@$(XBAR_ENV) $(2) > $(XBAR_LOGS)/$(1).log 2>&1 || { tail -30 $(XBAR_LOGS)/$(1).log; exit 1; }
 endef
 
-$(XBAR_BUILD)/vault_pair_outline.lef: flow/xbar/partition_stub.tcl
-	mkdir -p $(@D)
-	tclsh $< $@
-
 $(XBAR_KEYS)/synth.key: $(XBAR_RTL) constraints/xbar_func.sdc tools/synth.tcl flow/lib/kit.tcl FORCE
 	$(xbar_key)
 
@@ -57,21 +65,80 @@ $(XBAR_BUILD)/synth.v: $(XBAR_KEYS)/synth.key
 	$(call xbar_run,1_synth,FLOW_DESIGN=xbar FLOW_VTS="LVT RVT SLVT" FLOW_MACROS=fakeregfile_128x64 \
 		FLOW_BLACKBOX=vault_pair FLOW_RTL="$(XBAR_RTL)" FLOW_SDC=constraints/xbar_func.sdc $(SYNTHESIS))
 
-$(XBAR_KEYS)/place.key: $(XBAR_BUILD)/synth.v $(XBAR_PAIR_LEF) $(XBAR_PAIR_LIB) $(XBAR_SDC) \
-		flow/lib/kit.tcl flow/lib/setup.tcl $(wildcard flow/xbar/*.tcl) FORCE
+# Floorplan, pins, power grid and scan flops
+$(XBAR_KEYS)/floorplan.key: $(XBAR_BUILD)/synth.v $(XBAR_LAYOUT_INPUTS) flow/lib/scan.tcl \
+		flow/xbar/floorplan.tcl flow/xbar/pins.tcl flow/xbar/power_grid.tcl FORCE
 	$(xbar_key)
 
-# Floorplan and place in one session
+$(XBAR_BUILD)/2_floorplan.odb: $(XBAR_KEYS)/floorplan.key
+	$(call xbar_run,2_floorplan,$(LAYOUT) flow/xbar/floorplan.tcl)
+
+# Placement with the scan chains stitched by place
+$(XBAR_KEYS)/place.key: $(XBAR_BUILD)/2_floorplan.odb $(XBAR_LAYOUT_INPUTS) flow/lib/scan.tcl \
+		flow/xbar/scan.tcl flow/xbar/place.tcl FORCE
+	$(xbar_key)
+
 $(XBAR_BUILD)/placed.def: $(XBAR_KEYS)/place.key
-	$(call xbar_run,2_place,$(LAYOUT) flow/xbar/place.tcl)
+	$(call xbar_run,3_place,$(LAYOUT) flow/xbar/place.tcl)
+
+# Clock trees and timing repair at both corners
+$(XBAR_KEYS)/clock.key: $(XBAR_BUILD)/placed.def $(XBAR_LAYOUT_INPUTS) flow/lib/clock.tcl flow/lib/tree.tcl \
+		flow/xbar/clock.tcl FORCE
+	$(xbar_key)
+
+$(XBAR_BUILD)/4_cts.odb: $(XBAR_KEYS)/clock.key
+	$(call xbar_run,4_cts,$(LAYOUT) flow/xbar/clock.tcl)
+
+# Global route, with repair on its wires
+$(XBAR_KEYS)/grt.key: $(XBAR_BUILD)/4_cts.odb $(XBAR_LAYOUT_INPUTS) flow/lib/clock.tcl flow/lib/tree.tcl \
+		flow/xbar/grt.tcl FORCE
+	$(xbar_key)
+
+$(XBAR_BUILD)/5_1_grt.odb: $(XBAR_KEYS)/grt.key
+	$(call xbar_run,5_1_grt,$(LAYOUT) flow/xbar/grt.tcl)
+
+# Detailed route, antennas and repair on extracted wires
+$(XBAR_KEYS)/route.key: $(XBAR_BUILD)/5_1_grt.odb $(XBAR_LAYOUT_INPUTS) flow/lib/clock.tcl flow/lib/tree.tcl \
+		flow/xbar/route.tcl FORCE
+	$(xbar_key)
+
+$(XBAR_BUILD)/5_2_route.odb: $(XBAR_KEYS)/route.key
+	$(call xbar_run,5_2_route,$(LAYOUT) flow/xbar/route.tcl)
+
+# Filler, final layout, DEF and netlist
+$(XBAR_KEYS)/final.key: $(XBAR_BUILD)/5_2_route.odb $(XBAR_LAYOUT_INPUTS) flow/lib/clock.tcl flow/lib/tree.tcl \
+		flow/xbar/finish.tcl FORCE
+	$(xbar_key)
+
+$(XBAR_BUILD)/6_final.def: $(XBAR_KEYS)/final.key
+	$(call xbar_run,6_final,$(LAYOUT) flow/xbar/finish.tcl)
+
+# GDS: the cells' layouts and the partition's GDS merged into the final DEF by KLayout. The
+# register-file macros have no layout in the kit and stay empty cells.
+XBAR_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(abspath $(XBAR_PAIR_LEF))
+XBAR_GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	$(abspath $(XBAR_PAIR_GDS))
+
+$(XBAR_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(XBAR_KEYS)/final.key
+	$(KLAYOUT_TECH) --template $< --output $@ --lef-files $(XBAR_LEFS) --reference-dir $(XBAR_BUILD)
+
+$(XBAR_BUILD)/6_final.gds: $(XBAR_BUILD)/6_final.def $(XBAR_BUILD)/klayout.lyt
+	$(call xbar_run,6_gds,GDS_ALLOW_EMPTY='fake.*' $(GDS_MERGE) -rd design_name=xbar \
+		-rd in_def=$< -rd in_files="$(XBAR_GDS_CELLS)" -rd seal_file="" -rd layer_map="" \
+		-rd out_file=$@ -rd tech_file=$(XBAR_BUILD)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py)
 
 doc/img/xbar_place.png: $(XBAR_BUILD)/placed.def flow/xbar/picture.tcl
 	$(call xbar_run,picture,XBAR_DEF=$< XBAR_IMAGE=$@ $(PICTURE) flow/xbar/picture.tcl)
 
-# Hold the placed layout to the floorplan rules
+# Hold the floorplan to the starting utilization, and the placed layout to the floorplan and scan rules
 xbar-check: $(XBAR_BUILD)/placed.def
+	$(call xbar_run,check_floorplan,XBAR_STAGE=floorplan XBAR_DEF=$(XBAR_BUILD)/floorplan.def \
+		$(LAYOUT_CHECK) scripts/xbar_floorplan_check.tcl)
+	@grep -E "^(FAIL|utilization|xbar)" $(XBAR_LOGS)/check_floorplan.log
 	$(call xbar_run,check,XBAR_DEF=$< $(LAYOUT_CHECK) scripts/xbar_floorplan_check.tcl)
-	@tail -3 $(XBAR_LOGS)/check.log
+	@grep -E "^(FAIL|utilization|xbar)" $(XBAR_LOGS)/check.log
 
 # Sign-off's early checks on the placed layout
 xbar-early: $(XBAR_BUILD)/placed.def

@@ -2,7 +2,7 @@
 #
 # Holds a floorplanned or placed top to its floorplan: the notched outline, the partition row, the
 # buffer macros' orientation and channels, pin edges and the utilization. Exits 1 on any miss.
-# Usage: XBAR_DEF=... XBAR_PAIR_LEF=... openroad -exit scripts/xbar_floorplan_check.tcl
+# Usage: XBAR_DEF=... XBAR_PAIR_LEF=... [XBAR_STAGE=floorplan] openroad -exit scripts/xbar_floorplan_check.tcl
 
 set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/asap7"}]
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -155,12 +155,55 @@ foreach term [$block getBTerms] {
 check {![llength $wrong]} "every pin on its edge ([llength $wrong] misplaced: [lrange $wrong 0 4])"
 
 # Utilization over the core less the notch
-# A DEF keeps no core outline, so the core is the rows' bounding box less its part in the notch.
+# A DEF keeps no core outline, so the core is the rows' bounding box less its notch, which stands
+# the core margin inside the die's notch. On the floorplan this is the starting utilization, which
+# must be 56%; placement then adds buffers.
+set margin [expr {[um [$core xMin]] - [um [$die xMin]]}]
 set core_area [expr {[um [$core dx]] * [um [$core dy]] \
-    - max(0.0, [um [$core xMax]] - $notch_x) * max(0.0, [um [$core yMax]] - $notch_y)}]
+    - max(0.0, [um [$core xMax]] - ($notch_x - $margin)) * max(0.0, [um [$core yMax]] - ($notch_y - $margin))}]
 set utilization [expr {100.0 * $cell_area / $core_area}]
 puts [format "utilization: %.1f%% (%.0f um2 of %.0f um2)" $utilization $cell_area $core_area]
-check {$utilization <= 70.0} [format "utilization %.1f%% is at most 70%%" $utilization]
+set stage [expr {[info exists ::env(XBAR_STAGE)] ? $::env(XBAR_STAGE) : "placed"}]
+if {$stage eq "floorplan"} {
+    check {abs($utilization - 56.0) <= 0.5} [format "starting utilization %.1f%% is 56%% (within 0.5)" $utilization]
+} else {
+    check {$utilization <= 70.0} [format "utilization %.1f%% is at most 70%%" $utilization]
+}
+
+# Scan chains
+# Once placed, every scan output is driven by a chain rather than a tie, and no partition's scan
+# input is tied.
+if {$stage ne "floorplan"} {
+    set tied {}
+    foreach term [$block getBTerms] {
+        if {![string match scan_out* [$term getName]]} continue
+        set driver ""
+        set net [$term getNet]
+        if {$net ne "NULL" && $net ne ""} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [[[$iterm getInst] getMaster] getName] }
+            }
+        }
+        if {$driver eq "" || [string match TIE* $driver]} { lappend tied [$term getName] }
+    }
+    check {![llength $tied]} "every scan output ends a chain ([llength $tied] tied or open: [lrange $tied 0 3])"
+    set tied {}
+    foreach inst $partitions {
+        foreach iterm [$inst getITerms] {
+            if {![string match scan_in* [[$iterm getMTerm] getName]]} continue
+            set net [$iterm getNet]
+            set driver ""
+            if {$net ne "NULL" && $net ne ""} {
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal]} { set driver [[[$other getInst] getMaster] getName] }
+                }
+                if {[llength [$net getBTerms]]} { set driver port }
+            }
+            if {$driver eq "" || [string match TIE* $driver]} { lappend tied "[$inst getName]/[[$iterm getMTerm] getName]" }
+        }
+    }
+    check {![llength $tied]} "every partition scan input is on a chain ([llength $tied] tied or open: [lrange $tied 0 3])"
+}
 
 if {$failures} {
     puts "xbar floorplan: $failures failed"

@@ -1,5 +1,10 @@
 # Crossbar top, floorplan
 
+source flow/xbar/setup.tcl
+source flow/lib/scan.tcl
+source flow/lib/report.tcl
+xbar_read_netlist [flow_env XBAR_NETLIST $block_dir/synth.v]
+
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
@@ -7,15 +12,55 @@ proc snap {value grid} {
     expr {round($value / $grid) * $grid}
 }
 
-# Outline
-# The die is a 2:1 rectangle less a north-east notch of 30% of the width by 25% of the height, kept for
-# the die's test controller. Die and core are drawn as polygons, so that no row, cell or pin lands in the
-# notch, and the notch's two edges take the test pins.
+# Size the die
+# Starting utilization is 56%: cells, buffer macros and partitions over the core less the notch.
+# The cells count with the scan flops that replace the plain ones after the floorplan (0.073 um2
+# more each), and taps and row-end caps take about 0.2% of the core. The synthesized netlist has
+# 6,409 um2 of cells (7,216 um2 with scan flops), sixteen buffer macros of 8.36 x 33.6 um
+# (4,494 um2) and eight partitions of 58.59 x 124.2 um (58,215 um2), about 69,930 um2, so the core
+# less the notch must hold about 125,100 um2. The die is a 2:1 rectangle of n x 0.54 um by
+# n x 0.27 um, whole sites and rows, and the notch takes 30% of the width by 25% of the height, so
+# the core less the notch is about 0.4625 W^2 less the margins. n = 970 comes nearest, a die of
+# 523.8 x 261.9 um. The partition row (8 x 58.59 um and seven channels of about 4 um, 497 um) fits
+# the width with 12 um to spare at each end, and the band above the row (127 um) takes the
+# buffer-macro columns over the spine's lowest 40 um.
 set row_height 0.27
 set site_width 0.054
-set die_width 548.0
-set die_height 274.0
 set core_margin 1.08
+set target_utilization 0.56
+set tap_share 0.002
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regsub {^DFFHQN(x[0-9])_} [$master getName] {SDFH\1_} twin]} {
+        set master [[ord::get_db] findMaster $twin]
+    }
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
+}
+proc core_less_notch {die_width die_height} {
+    global core_margin site_width row_height
+    set notch_x [snap [expr {0.70 * $die_width}] $site_width]
+    set notch_y [snap [expr {0.75 * $die_height}] $row_height]
+    expr {($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin) \
+        - ($die_width - $notch_x) * ($die_height - $notch_y)}
+}
+set best ""
+for {set steps 800} {$steps <= 1200} {incr steps} {
+    set core [core_less_notch [expr {$steps * 2 * $row_height}] [expr {$steps * $row_height}]]
+    set utilization [expr {$used / ($core * (1.0 - $tap_share))}]
+    if {$best eq "" || abs($utilization - $target_utilization) < abs([lindex $best 1] - $target_utilization)} {
+        set best [list $steps $utilization $core]
+    }
+}
+lassign $best steps utilization core
+set die_width [expr {$steps * 2 * $row_height}]
+set die_height [expr {$steps * $row_height}]
+puts [format "die: %.2f x %.2f um, %.0f um2 of cells, macros and partitions over %.0f um2 of core, %.1f%%" \
+    $die_width $die_height $used $core [expr {100 * $utilization}]]
+
+# Outline
+# The notch is kept for the die's test controller. Die and core are drawn as polygons, so that no
+# row, cell or pin lands in the notch, and the notch's two edges take the test pins.
 set notch_x [snap [expr {0.70 * $die_width}] $site_width]
 set notch_y [snap [expr {0.75 * $die_height}] $row_height]
 set core_right [expr {$die_width - $core_margin}]
@@ -28,6 +73,10 @@ initialize_floorplan -site asap7sc7p5t \
         $core_notch_x $core_notch_y $core_notch_x $core_top $core_margin $core_top]
 source $platform/openRoad/make_tracks.tcl
 flow_set_wires
+
+# Swap the flops for scan flops
+# The swap makes each flop anew, so it comes ahead of the placement groups, which would lose them.
+scan_swap_flops scan_en
 
 # Keep routes out of the notch
 # The global router grids the die's bounding box, so the notch gets routing blockages on every layer.
@@ -84,7 +133,10 @@ puts [format "partition row: pitch %.3f um, channels %.3f um, from x %.3f to %.3
 # Each link's four macros stand in two back-to-back pairs (R0 with pins west, MY with pins east), so
 # every pin edge faces a channel that holds its registers. Links 0 and 1 share the west column pair,
 # link 0 above link 1, and links 2 and 3 the next; the lowest 40 um of the north band stay free for
-# the start of the spine.
+# the start of the spine. The macro of beat bits 0 to 63 holds the header, whose length decode runs
+# from the macro's read data to the read side's pointers in one cycle, so it stands at the outer
+# side of its link's four macros, with its pins toward the open rows: facing west for links 0 and 1,
+# east for links 2 and 3.
 set buffer_master [[lindex $buffers 0] getMaster]
 set buffer_width [expr {[$buffer_master getWidth] / double($micron)}]
 set buffer_height [expr {[$buffer_master getHeight] / double($micron)}]
@@ -111,6 +163,9 @@ set sorted [lsort -integer -index 0 [lsort -integer -index 1 $sorted]]
 foreach entry $sorted {
     lassign $entry link slice name
     set quarter [lsearch -exact [lmap one [lsearch -all -inline -index 0 $sorted $link] {lindex $one 2}] $name]
+    if {$link >= 2} {
+        set quarter [expr {3 - $quarter}]
+    }
     set column [expr {2 * ($link / 2) + $quarter / 2}]
     set side [expr {$quarter % 2}]
     set x [expr {$core_margin + $link_margin + $column * $column_pitch + $side * $back_to_back}]
@@ -121,6 +176,36 @@ foreach entry $sorted {
 }
 puts [format "buffer macros: columns from x %.3f, rows at y %.3f and %.3f" \
     [expr {$core_margin + $link_margin}] $lower_bottom $upper_bottom]
+
+# Hold each link's read control beside its header macro
+# The read side's pointers and requests stand in the rows that the header macro's pins face, over
+# the height of the link's macros. Its read data and lane registers are left free: they follow the
+# macros' pins and the spine.
+set last_column_right [expr {$core_margin + $link_margin + 3 * $column_pitch + 2 * $back_to_back}]
+for {set link 0} {$link < 4} {incr link} {
+    set bottom [expr {$link % 2 == 0 ? $upper_bottom : $lower_bottom}]
+    if {$link < 2} {
+        set left [expr {$core_margin + 0.5}]
+        set right [expr {$core_margin + $link_margin - 0.5}]
+    } else {
+        set left [expr {$last_column_right + 0.5}]
+        set right [expr {$last_column_right + $link_margin - 0.5}]
+    }
+    set region [odb::dbRegion_create $block link${link}_read]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round($left * $micron)}] [expr {round($bottom * $micron)}] \
+        [expr {round($right * $micron)}] [expr {round(($bottom + $buffer_height) * $micron)}]
+    set group [odb::dbGroup_create $region link${link}_read]
+    set members 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match u_link${link}.u_read.* $name] || [regexp {\.(read_data|lane_data)\\?\[} $name]} continue
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        $group addInst $inst
+        incr members
+    }
+    puts [format "link %d read control: %d flops within x %.1f to %.1f um" $link $members $left $right]
+}
 
 # Hold the spine's middle bank at the die's centre line
 # The middle registers drive every partition's spine pins, from the west end of the row to the east
@@ -146,3 +231,11 @@ puts "spine middle bank: $members cells within 45 um of x = [expr {$die_width / 
 # crosses between partitions, and keeps cells clear of the buffer macros' pin edges.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x 2.2 -halo_width_y 1.08
+
+# Place the pins and build the power grid
+source flow/xbar/pins.tcl
+source flow/xbar/power_grid.tcl
+
+report_stage 2_floorplan
+write_db $block_dir/2_floorplan.odb
+write_def $block_dir/floorplan.def

@@ -1,45 +1,87 @@
 # xbar placement
 
 source flow/xbar/setup.tcl
-source flow/xbar/floorplan.tcl
-source flow/xbar/pins.tcl
-source flow/xbar/power_grid.tcl
-write_def $block_dir/floorplan.def
+source flow/lib/scan.tcl
+source flow/lib/report.tcl
+source flow/xbar/scan.tcl
+xbar_open $block_dir/2_floorplan.odb SS
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
 
-# Place and repair
-global_placement -timing_driven -density 0.62
+# Place once to learn where the flops stand
+global_placement -density 0.62 -random_seed 1
+
+# Stitch the chains by place
+xbar_scan_stitch [partition_liberty SS] DLLx1_ASAP7_75t_R 5.4
+
+# Read the constraints again, so that they reach the lockup latches
+read_sdc $block_sdc
+
+# Buffer the ports, so that no pin drives or loads logic straight from outside
+buffer_ports -inputs -outputs
+
+# Keep the spine on the upper layers
+# Each spine net runs from the middle bank up to 250 um to the far partitions' pins, so it takes
+# the horizontal M4 and M6 and the vertical M5 and M7, and keeps off M2 and M3.
+set spine_nets {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "vault_pair"} continue
+    foreach iterm [$inst getITerms] {
+        if {![string match spine_* [[$iterm getMTerm] getName]]} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && $net ne ""} {
+            lappend spine_nets [$net getName]
+        }
+    }
+}
+set spine_nets [lsort -unique $spine_nets]
+set_net_routing -layers M4-M7 [get_nets $spine_nets]
+puts "place: [llength $spine_nets] spine nets on M4 to M7"
+
+# Place again for timing, from the start, with the chains in
+global_placement -timing_driven -density 0.62 -random_seed 1
+
+# Repair slews, loads and fan-out, then legalize
 estimate_parasitics -placement
 repair_design
 detailed_placement
-check_placement
+check_placement -verbose
+write_db $block_dir/3_place.odb
 write_def $block_dir/placed.def
 
 # Report timing by clock
+estimate_parasitics -placement
+report_stage 3_place
 set paths [open $report_dir/placed_timing.txt w]
 foreach clock [all_clocks] {
     set name [get_name $clock]
-    set worst [get_timing_paths -path_group $name -max_paths 1 -sort_by_slack]
-    set slack [expr {[llength $worst] ? [get_property $worst slack] : "none"}]
+    set worst [find_timing_paths -path_group $name -group_path_count 1 -sort_by_slack]
+    set slack [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : "none"}]
     set total 0.0
-    foreach path [get_timing_paths -path_group $name -max_paths 100000 -slack_max 0 -sort_by_slack] {
+    foreach path [find_timing_paths -path_group $name -group_path_count 100000 -slack_max 0] {
         set total [expr {$total + [get_property $path slack]}]
     }
     puts $paths [format "%-8s worst %10s ps  total %12.1f ps" $name $slack $total]
     puts [format "placed timing: %-8s worst %10s ps  total %12.1f ps" $name $slack $total]
 }
 close $paths
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \
-    > $report_dir/placed_paths.txt
-report_checks -path_delay max -path_group CCLK -group_path_count 20 -format end >> $report_dir/placed_paths.txt
+report_checks -path_delay max -path_group CCLK -group_path_count 20 -format end > $report_dir/placed_paths.txt
 report_failing_paths -format tsv -max_count 200 -file $report_dir/placed_failing.tsv
 
 # Count the spine wires past the notch
 # Nets that cross the notch's west edge below it, with a pin on each side, must run east through the
 # band between the partition row and the notch.
+set row_top 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "vault_pair"} {
+        set row_top [expr {max($row_top, [[$inst getBBox] yMax] / double($micron))}]
+    }
+}
+set die [$block getDieArea]
+set notch_x [expr {0.70 * [$die dx] / $micron}]
+set notch_y [expr {0.75 * [$die dy] / $micron}]
 set crossing 0
 set left_edge [expr {round($notch_x * $micron)}]
-set band_low [expr {round($row_top * $micron)}]
-set band_high [expr {round($notch_y * $micron)}]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set west 0
@@ -54,7 +96,3 @@ foreach net [$block getNets] {
 set tracks [expr {int(($notch_y - $row_top) * (1 / 0.048 + 1 / 0.064))}]
 puts [format "spine past the notch: %d nets, %d M4 and M6 tracks in the %.1f um band" \
     $crossing $tracks [expr {$notch_y - $row_top}]]
-
-# Judge routing congestion
-set_global_routing_layer_adjustment M2-M7 0.3
-global_route -allow_congestion -congestion_report_file $report_dir/placed_congestion.rpt -verbose

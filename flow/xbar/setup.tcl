@@ -10,21 +10,49 @@ set block_top_layer M7
 set block_dir [flow_env FLOW_OUT build/xbar]
 set report_dir $block_dir/reports
 file mkdir $report_dir
-set_thread_count [flow_env FLOW_THREADS 4]
+set_thread_count [flow_env FLOW_THREADS 6]
 set platform $kit_dir
 
 # Partition views
-# The partition's abstract replaces the planned outline as soon as its flow has written one.
+# The partition's abstract replaces the planned outline as soon as its flow has written one, and
+# its timing view of each corner stands beside the abstract.
 set partition_lef [flow_env XBAR_PAIR_LEF]
-set partition_lib [flow_env XBAR_PAIR_LIB]
+set partition_views [file dirname $partition_lef]
 
-# Read the design at the slow corner
-flow_read_views SS
-read_lef $partition_lef
-if {$partition_lib ne ""} {
-    read_liberty $partition_lib
+proc partition_liberty {corner} {
+    set view $::partition_views/vault_pair_$corner.lib
+    if {![file exists $view]} {
+        error "no partition timing view $view"
+    }
+    return $view
 }
-read_verilog [flow_env XBAR_NETLIST $block_dir/synth.v]
-link_design $block
-read_sdc $block_sdc
-set_dont_use $kit_dont_use
+
+# Read the netlist at the slow corner, for the floorplan
+proc xbar_read_netlist {netlist} {
+    flow_read_views SS
+    read_lef $::partition_lef
+    read_liberty [partition_liberty SS]
+    read_verilog $netlist
+    link_design $::block
+    read_sdc $::block_sdc
+    set_dont_use $::kit_dont_use
+}
+
+# Open a saved stage with one scene a corner, the first for setup
+proc xbar_open {database corners} {
+    define_corners {*}$corners
+    foreach lef [kit_lefs $::block_vts $::block_macros] {
+        read_lef $lef
+    }
+    read_lef $::partition_lef
+    foreach corner $corners {
+        foreach lib [kit_liberty $corner $::block_vts $::block_macros] {
+            read_liberty -corner $corner $lib
+        }
+        read_liberty -corner $corner [partition_liberty $corner]
+    }
+    read_db $database
+    read_sdc $::block_sdc
+    flow_set_wires
+    set_dont_use $::kit_dont_use
+}
