@@ -37,7 +37,7 @@ LEVELS = {
 
 # Warnings of a constraint that matches nothing, from the timer and from synthesis
 UNMATCHED = re.compile(r"\[WARNING STA-\d+\][^\n]*(not found|does nothing|matches nothing)"
-                       r"|\[SDC-\d+\][^\n]*")
+                       r"|\[SDC-002\][^\n]*")
 NUMBER = r"(-?[0-9]+(?:\.[0-9]+)?(?:[eE][-+]?[0-9]+)?)"
 
 

@@ -2,7 +2,7 @@
 # Flow gate of the levels, or of its own test cases
 #
 # Usage: scripts/flow_gate.sh LEVEL...    judge build/LEVEL against signoff/pending
-#        scripts/flow_gate.sh --cases     pass the complete case, fail the broken one
+#        scripts/flow_gate.sh --cases     pass the complete case, fail the broken ones
 
 set -uo pipefail
 
@@ -59,6 +59,12 @@ echo "flow_vault_pair_final_setup  -12.4 ps at SS after the eco, on the CRC stat
 echo "flow gate cases: negative setup slack worse than the pending figure"
 echo "flow_vault_pair_final_setup  -5.0 ps at SS after the eco" > "$work/pending"
 scripts/expect_failure.sh "worse than the pending figure" "${gate[@]}" || status=1
+
+# A constraint that matches nothing fails
+echo "flow gate cases: a constraint that matches nothing"
+build_case unmatched_constraint
+: > "$work/pending"
+scripts/expect_failure.sh "FAIL *flow_vault_pair_sdc" "${gate[@]}" || status=1
 
 [[ $status -eq 0 ]] && echo "flow gate cases: pass" || echo "flow gate cases: FAIL"
 exit $status
