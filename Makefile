@@ -45,7 +45,7 @@ equivalence:
 flow-gate:
 	scripts/flow_gate.sh vault_pair xbar
 
-# The gate must pass the complete case and fail on negative setup slack that pending does not carry
+# The gate must pass the complete case and fail on negative setup slack and an unmatched constraint
 flow-gate-catch:
 	scripts/flow_gate.sh --cases
 
