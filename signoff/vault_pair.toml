@@ -83,3 +83,53 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout, after synthesis"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the next; they are transparent only in shift"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_port0.u_read.freed_gray", "u_port0.u_write.visible_gray", "u_port1.u_read.freed_gray", "u_port1.u_write.visible_gray"]
+reason = "Gray-coded pointers of the vault queues, stepping by one, bounded at the core period"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_port0.u_read.u_handshake.ready", "u_port0.u_read.u_handshake.run", "u_port0.u_write.u_handshake.ready", "u_port0.u_write.u_handshake.run", "u_port1.u_read.u_handshake.ready", "u_port1.u_read.u_handshake.run", "u_port1.u_write.u_handshake.ready", "u_port1.u_write.u_handshake.run"]
+reason = "the queues' reset handshake flags, levels held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.counter_req", "u_port0.u_delivered_counter.ack", "u_port0.u_error_counter.ack", "u_port1.u_delivered_counter.ack", "u_port1.u_error_counter.ack"]
+reason = "four-phase request and acknowledge of the ring's counter reads"
+
+[[crossing]]
+scheme = "reset"
+from = ["vrst_n"]
+to = ["u_vault_reset_sync.stage1_n"]
+reason = "the raw vault reset pin into its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_port0.u_delivered_counter.data", "u_port0.u_error_counter.data", "u_port1.u_delivered_counter.data", "u_port1.u_error_counter.data"]
+to = ["u_ring_node.held"]
+reason = "counter snapshots, held until the acknowledge has been synchronized into the ring's clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.counter_write"]
+to = ["u_port0.u_delivered_counter.count", "u_port0.u_error_counter.count", "u_port1.u_delivered_counter.count", "u_port1.u_error_counter.count"]
+reason = "the clear flag of a ring write, held with the request and used once the request is synchronized"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["u_port0.u_read.vault_flit[11]", "u_ring_node.out_valid"]
+to = ["scan_out"]
+reason = "the scan outputs carry the last flop of each chain and are read only in shift, where every flop runs on SCLK"
