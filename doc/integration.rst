@@ -44,9 +44,9 @@ All clocks may be mutually asynchronous. Every clock must run while its reset is
 ``lclk``, ``vclk`` and ``cclk`` must run whenever the ring reads a counter in their domain,
 because the ring waits for the counter's handshake.
 
-Each reset is active low, asynchronous at the pin and synchronized inside. Hold it for at least 4
-cycles of its own clock. At power-up assert all resets together for at least 4.3 ns (4 LCLK
-cycles), and ``rrst_n`` for at least 40 ns. After that you may reset any domain alone at any time.
+Each reset is active low, asynchronous at the pin and synchronized inside. Hold it for at least 8
+cycles of its own clock. At power-up assert all resets together for at least 8.6 ns (8 LCLK
+cycles), and ``rrst_n`` for at least 80 ns. The ring's requester must share ``rrst_n``. After that you may reset any domain alone at any time.
 The link reset must also reset that link's PHY, and a vault reset must also reset the two vault
 controllers of that partition, because the crossbar restarts their tokens and credits from zero.
 What each reset does is given in :ref:`spec-resets`.
