@@ -36,5 +36,25 @@ foreach term [$block getBTerms] {
         incr removed
     }
 }
+
+# Tie the partitions' scan inputs low in the copy, as the RTL does. The layout drives them from
+# the top's chains, and with scan_en held low a partition reads none of them, which its own
+# proof covers.
+set tied 0
+if {$::env(EQ_TIE_BOX_PINS) ne ""} {
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster TIELOx1_ASAP7_75t_R] equivalence_tie]
+    set low [odb::dbNet_create $block equivalence_low]
+    [$tie findITerm L] connect $low
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[string match $::env(EQ_TIE_BOX_PINS) [[$iterm getMTerm] getName]]} {
+                $iterm disconnect
+                $iterm connect $low
+                incr tied
+            }
+        }
+    }
+}
 write_verilog -remove_cells $fillers $::env(EQ_CANDIDATE)
-puts "equivalence: [llength [$block getInsts]] instances, $removed scan output bits taken off"
+puts "equivalence: [llength [$block getInsts]] instances, $removed scan output bits taken off, $tied partition scan inputs tied low"

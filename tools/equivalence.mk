@@ -20,7 +20,7 @@ equivalence-vault_pair:
 	@PLATFORM_DIR=$(PLATFORM_DIR) EQ_TOP=vault_pair EQ_RTL="$(VAULT_PAIR_RTL)" \
 		EQ_SDC=constraints/vault_pair_func.sdc EQ_MACROS=fakeregfile_64x64 EQ_BLACKBOX= \
 		EQ_CLOCKS="cclk vclk rclk" EQ_FLOW_NETLIST=$(VAULT_PAIR_BUILD)/synth.v \
-		EQ_LAYOUT=$(VAULT_PAIR_EQ_LAYOUT) EQ_BLOCK_LEFS= \
+		EQ_LAYOUT=$(VAULT_PAIR_EQ_LAYOUT) EQ_BLOCK_LEFS= EQ_TIE_BOX_PINS= \
 		EQ_THREADS=$(EQUIVALENCE_THREADS) EQ_BUDGET=$(EQUIVALENCE_BUDGET) \
 		tools/equivalence.sh vault_pair
 
@@ -29,6 +29,7 @@ equivalence-xbar:
 		EQ_SDC=constraints/xbar_func.sdc EQ_MACROS=fakeregfile_128x64 EQ_BLACKBOX=vault_pair \
 		EQ_CLOCKS="cclk lclk0 lclk1 lclk2 lclk3 $(foreach pair,0 1 2 3 4 5 6 7,vclk$(pair)) rclk sclk" \
 		EQ_FLOW_NETLIST=$(XBAR_BUILD)/synth.v EQ_LAYOUT=$(XBAR_EQ_LAYOUT) EQ_BLOCK_LEFS=$(XBAR_PAIR_LEF) \
+		EQ_TIE_BOX_PINS='scan_in*' \
 		EQ_THREADS=$(EQUIVALENCE_THREADS) EQ_BUDGET=$(EQUIVALENCE_BUDGET) \
 		tools/equivalence.sh xbar
 

@@ -73,7 +73,7 @@ say "candidate $layout"
 netlist() {
     env PLATFORM_DIR="$PLATFORM_DIR" EQ_TOP="$EQ_TOP" EQ_MACROS="$EQ_MACROS" \
         EQ_BLOCK_LEFS="$EQ_BLOCK_LEFS" EQ_LAYOUT="$layout" EQ_NETLIST="$work/netlist.v" \
-        EQ_CANDIDATE="$work/in/candidate.v" EQ_REMOVE_PORTS='scan_out*' \
+        EQ_CANDIDATE="$work/in/candidate.v" EQ_REMOVE_PORTS='scan_out*' EQ_TIE_BOX_PINS="$EQ_TIE_BOX_PINS" \
         laypnr -no_splash -exit tools/eqcheck_netlist.tcl > "$work/netlist.log" 2>&1
 }
 step netlist netlist
