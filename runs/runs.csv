@@ -11,3 +11,5 @@ vault_pair_2,vault_pair,5_1_grt,-2.5,-5.4,6.0,0,,2967
 vault_pair_2,vault_pair,5_2_route,1.6,0.0,5.2,0,0,2967
 vault_pair_2,vault_pair,5_3_eco,4.3,0.0,5.5,0,0,2988
 vault_pair_2,vault_pair,6_final,4.2,0.0,5.6,0,0,2988
+vault_pair_3,vault_pair,5_3_eco,4.3,0.0,5.5,0,0,2988
+vault_pair_3,vault_pair,6_final,4.3,0.0,5.5,0,0,2988
