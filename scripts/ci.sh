@@ -11,6 +11,9 @@ cd "$(dirname "$0")/.."
 # set BENCH_CHECKS to lock,design,bench,mutants then.
 BENCH_CHECKS=lock,design,bench
 
+# The top's flow as far as it goes: set TOP_FLOW to xbar once make xbar routes the top.
+TOP_FLOW=xbar-place
+
 logs=build/ci
 mkdir -p "$logs"
 names=()
@@ -47,7 +50,7 @@ early() {
 
 step bench signoff run signoff/xbar.toml --only "$BENCH_CHECKS" --out build/signoff/ci_bench
 step flow-vault_pair make --no-print-directory vault_pair
-step flow-xbar make --no-print-directory xbar-place
+step flow-xbar make --no-print-directory "$TOP_FLOW"
 step early-vault_pair early vault_pair build/vault_pair/3_place.def
 step early-xbar early xbar build/xbar/placed.def
 step gate-vault_pair scripts/flow_gate.sh vault_pair

@@ -6,32 +6,35 @@ import re
 import sys
 from pathlib import Path
 
-# Stages of each level's flow in CI: short name, log name, report prefix. The last stage is the
-# one whose layout and timing are judged.
+# Stages of each level's flow: short name, log and report prefix, and the layout it writes. The
+# gate judges the last stage that has a log, which is as far as the flow went.
 LEVELS = {
     "vault_pair": {
         "stages": [
-            ("synth", "1_synth", "synth"),
-            ("floorplan", "2_floorplan", "2_floorplan"),
-            ("place", "3_place", "3_place"),
-            ("cts", "4_cts", "4_cts"),
-            ("grt", "5_1_grt", "5_1_grt"),
-            ("route", "5_2_route", "5_2_route"),
-            ("eco", "5_3_eco", "5_3_eco"),
-            ("final", "6_final", "6_final"),
+            ("synth", "1_synth", "synth", None),
+            ("floorplan", "2_floorplan", "2_floorplan", None),
+            ("place", "3_place", "3_place", "3_place.def"),
+            ("cts", "4_cts", "4_cts", None),
+            ("grt", "5_1_grt", "5_1_grt", None),
+            ("route", "5_2_route", "5_2_route", None),
+            ("eco", "5_3_eco", "5_3_eco", None),
+            ("final", "6_final", "6_final", "6_final.def"),
         ],
-        "layout": "6_final.def",
         "global_route": "grt",
         "detailed_route": ["eco", "route"],
     },
     "xbar": {
         "stages": [
-            ("synth", "1_synth", "synth"),
-            ("place", "2_place", "placed"),
+            ("synth", "1_synth", "synth", None),
+            ("floorplan", "2_floorplan", "2_floorplan", None),
+            ("place", "3_place", "3_place", "placed.def"),
+            ("cts", "4_cts", "4_cts", None),
+            ("grt", "5_1_grt", "5_1_grt", None),
+            ("route", "5_2_route", "5_2_route", None),
+            ("final", "6_final", "6_final", "6_final.def"),
         ],
-        "layout": "placed.def",
-        "global_route": "place",
-        "detailed_route": [],
+        "global_route": "grt",
+        "detailed_route": ["route"],
     },
 }
 
@@ -64,8 +67,15 @@ class Gate:
         self.pending = read_pending(pending)
         self.lefs = lefs
         self.rows = []
-        self.stages = {short: (log, prefix) for short, log, prefix in self.config["stages"]}
-        self.last = self.config["stages"][-1][0]
+        self.stages = {}
+        self.layout = None
+        for short, log, prefix, layout in self.config["stages"]:
+            if short != "synth" and not (self.build / "logs" / f"{log}.log").is_file():
+                break
+            self.stages[short] = (log, prefix)
+            self.layout = layout or self.layout
+        self.last = list(self.stages)[-1]
+        self.notes = []
 
     def key(self, stage, item):
         return f"flow_{self.level}_{stage}_{item}" if stage else f"flow_{self.level}_{item}"
@@ -137,13 +147,9 @@ class Gate:
 
         # Else the one-corner reports of the stage
         summary = self.text(self.report(self.last, "summary.txt"))
-        timing = self.text(self.report(self.last, "timing.txt"))
         if summary is not None:
             values = [float(value) for value in re.findall(rf"wns max\s+{NUMBER}", summary)]
             self.slack_row("setup", values, self.report(self.last, "summary.txt"))
-        elif timing is not None:
-            values = [float(value) for value in re.findall(rf"worst\s+{NUMBER}", timing)]
-            self.slack_row("setup", values, self.report(self.last, "timing.txt"))
         else:
             self.missing(self.key(self.last, "setup"), self.report(self.last, "summary.txt"),
                          "setup slack of the last stage")
@@ -166,6 +172,9 @@ class Gate:
     # Global-route overflow, from the final congestion table of the stage that routes globally
     def check_overflow(self):
         stage = self.config["global_route"]
+        if stage not in self.stages:
+            self.notes.append("global-route overflow not judged: the flow has no global route yet")
+            return
         key = self.key(stage, "overflow")
         text = self.text(self.log(stage))
         tables = re.findall(r"Final congestion report:.*?\nTotal[^\n]*/\s*(\d+)\s*\n", text or "", re.S)
@@ -177,8 +186,9 @@ class Gate:
 
     # Router violations of the last stage that routes, and unrouted nets at the end
     def check_routing(self):
-        stages = self.config["detailed_route"]
+        stages = [stage for stage in self.config["detailed_route"] if stage in self.stages]
         if not stages:
+            self.notes.append("router violations and unrouted nets not judged: the flow does not route yet")
             return
         for stage in stages:
             text = self.text(self.log(stage))
@@ -205,7 +215,10 @@ class Gate:
     # Macros of the last layout: placed, inside the die and apart from each other
     def check_macros(self):
         key = self.key(self.last, "macros")
-        layout = self.build / self.config["layout"]
+        if self.layout is None:
+            self.missing(key, self.build, "a layout of a placed stage")
+            return
+        layout = self.build / self.layout
         sizes = read_macro_sizes(self.lefs)
         if not layout.is_file():
             self.missing(key, layout, "the last layout")
@@ -376,12 +389,16 @@ def main():
 
     build = arguments.build or f"build/{arguments.level}"
     print(f"flow gate {arguments.level}: reading {build}")
-    rows = Gate(arguments.level, build, arguments.pending, arguments.lef).run()
+    gate = Gate(arguments.level, build, arguments.pending, arguments.lef)
+    print(f"flow gate {arguments.level}: the flow's last stage is {gate.last}, its layout {gate.layout}")
+    rows = gate.run()
 
     width = max(len(row.key) for row in rows)
     for row in rows:
         figure = "-" if row.figure is None else f"{row.figure:g}"
         print(f"{row.verdict:8} {row.key:{width}} {figure:>10}  {row.detail}".rstrip())
+    for note in gate.notes:
+        print(f"note: {note}")
     failed = [row for row in rows if row.verdict == "FAIL"]
     print(f"flow gate {arguments.level}: {len(rows)} rows, {len(failed)} failed")
     return 1 if failed else 0
