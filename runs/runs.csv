@@ -13,3 +13,8 @@ vault_pair_2,vault_pair,5_3_eco,4.3,0.0,5.5,0,0,2988
 vault_pair_2,vault_pair,6_final,4.2,0.0,5.6,0,0,2988
 vault_pair_3,vault_pair,5_3_eco,4.3,0.0,5.5,0,0,2988
 vault_pair_3,vault_pair,6_final,4.3,0.0,5.5,0,0,2988
+vault_pair_4,vault_pair,4_cts,-0.2,0.0,5.9,,,2926
+vault_pair_4,vault_pair,5_1_grt,-6.4,0.0,5.9,0,,2966
+vault_pair_4,vault_pair,5_2_route,-0.9,0.0,4.9,0,0,2966
+vault_pair_4,vault_pair,5_3_eco,3.7,0.0,6.3,0,0,2990
+vault_pair_4,vault_pair,6_final,3.7,0.0,6.3,0,0,2990

@@ -60,3 +60,56 @@ the lane-select registers ahead of the mean, which would spare most of the spine
 buffers, and a check of clock-pin slew, since the constraints set no clock-path slew limit.
 In a rerun from make the clock stage ended with hold at -20 ps (SS) and -15 ps (FF), which
 global route's repair closed.
+
+Lane-select gate without its root buffer
+----------------------------------------
+
+About half of the partition's hold cells (1,251 of 2,232) stood between the spine pins and the
+lane-select registers' D pins. A spine input reaches its register through one AND-OR gate and
+is timed from the mean register arrival with no hold budget, while the tree builder put the
+lane-select registers about 10 ps after the mean, because below their clock gate it built
+a root buffer and three more levels. The gate already hangs on the root net, so the clock
+stage now takes that root buffer out and lets the gate drive the next level itself.
+
+Two variants were tried on the routed layout:
+
+- The root buffer out, the gate upsized to ICGx8DC, and the queue write registers delayed
+  18 ps (FF) by a buffer in front of their gate so that the macros' write clock leads them.
+  Hold cells fell only to 2,126 (4.40%): the macro write pins kept 374, and the term-to-write
+  registers and their scan inputs took 569 new ones. The write registers came 35 ps late at
+  SS, so SCLK skew at SS reached 130.8 ps (limit 120), and setup at SS fell to -29.3 ps on
+  the lane-select gate's enable check, whose setup grows with the gate's size. Dropped.
+- The root buffer out alone, the gate kept at its size. Kept.
+
+.. code-block:: text
+
+   clock: u_port0.u_write.u_select.u_data_gate.u_icg drives its tree directly, its sinks at 177.9 ps (were 173.8)
+   clock: u_port1.u_write.u_select.u_data_gate.u_icg drives its tree directly, its sinks at 166.6 ps (were 173.0)
+   PASS  slack        36 of 36 items passed, 91 s
+   PASS  clocks       16 of 16 items passed, 272 s
+
+The estimates at placement show little gain, but on the extracted layout the lane-select
+registers now sit 0 to 9 ps ahead of the mean at SS and 3 to 8 ps ahead at FF, against about
+10 ps behind before. Sign-off's slack, electrical, clocks and routing groups pass:
+
+===============================  ========================  ========================
+sign-off figure                  root buffer               gate drives its tree
+===============================  ========================  ========================
+setup, func SS / TT / FF         +1.6 / +51.4 / +71.6      +3.1 / +58.6 / +83.5
+hold, func SS / TT / FF          +24.9 / +14.3 / +7.8      +21.3 / +12.4 / +6.9
+setup, shift SS / TT / FF        +2,230 / +2,305 / +2,345  +2,259 / +2,326 / +2,360
+hold, shift SS / TT / FF         +22.4 / +11.3 / +3.0      +20.5 / +10.5 / +2.8
+clock-pin slew at TT (limit 60)  21.3                      22.0
+hold cells (share of area)       2,231 (4.93%)             2,036 (4.43%)
+hold cells, spine to select      1,251                     1,074
+hold cells, macro write data     499                       493
+SLVT share of cells              27.19%                    26.40%
+===============================  ========================  ========================
+
+All figures are in ps. The worst functional setup is still the spine's destination bits into
+the lane-select gate's enable (+3.1 ps at SS): the gate is clocked at the root, about 100 ps
+before the registers, while the spine arrives 0.65 of the period after the mean. That check,
+and the destination bits' fan-out to 256 AND-OR gates, are what keep the lane-select
+registers from moving further ahead. The macros' write clock still trails the far macros of
+each column, so their write pins keep their hold cells. Not run here: the function, layout,
+drc, lvs, power and ir groups.

@@ -33,10 +33,40 @@ foreach {clock port} {CCLK cclk VCLK vclk} {
     gates_lead [macro_gates] $clock $port 30 SS
 }
 
-# Clock the lane-select registers 10 ps ahead of the mean. The spine's inputs reach them
-# through one AND-OR gate and are timed from the mean arrival with no hold budget, so this
-# spares a hold buffer on each of their 512 inputs.
-gates_lead [lmap inst [get_cells -hier *u_select.u_data_gate.u_icg] { get_name $inst }] CCLK cclk 10 SS
+# Clock the lane-select registers ahead of the mean. The spine's inputs reach them through
+# one AND-OR gate and are timed from the mean arrival with no hold budget. Their gate already
+# hangs on the root net, so the root buffer of the tree below it is taken out and the gate
+# drives the next level itself. The gate keeps its size: a larger one has a longer enable
+# setup, and the spine's destination bits into that enable set the partition's setup slack.
+set select_gates [lmap inst [get_cells -hier *u_select.u_data_gate.u_icg] { get_name $inst }]
+gates_lead $select_gates CCLK cclk 10 SS
+set block [ord::get_db_block]
+foreach gate_name $select_gates {
+    set gate [$block findInst $gate_name]
+    set gated [[$gate findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    set root [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || ![string match BUF* [[$root getMaster] getName]]} {
+        error "clock: $gate_name drives [llength $loads] pins, not one root buffer"
+    }
+    set start [clock_arrival_at [gate_sink $gate_name] CCLK SS]
+    set below [[$root findITerm Y] getNet]
+    foreach iterm [$below getITerms] {
+        if {![$iterm isInputSignal]} continue
+        $iterm disconnect
+        $iterm connect $gated
+    }
+    odb::dbInst_destroy $root
+    odb::dbNet_destroy $below
+    estimate_parasitics -placement
+    puts [format "clock: %s drives its tree directly, its sinks at %.1f ps (were %.1f)" \
+        $gate_name [lindex [clock_arrival_at [gate_sink $gate_name] CCLK SS] 1] [lindex $start 1]]
+}
 
 # Time the ports from the built tree and repair
 set ::clock_tree_built 1
