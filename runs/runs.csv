@@ -18,3 +18,8 @@ vault_pair_4,vault_pair,5_1_grt,-6.4,0.0,5.9,0,,2966
 vault_pair_4,vault_pair,5_2_route,-0.9,0.0,4.9,0,0,2966
 vault_pair_4,vault_pair,5_3_eco,3.7,0.0,6.3,0,0,2990
 vault_pair_4,vault_pair,6_final,3.7,0.0,6.3,0,0,2990
+vault_pair_5,vault_pair,4_cts,-0.2,0.0,6.3,,,2904
+vault_pair_5,vault_pair,5_1_grt,-13.7,0.0,6.4,0,,2932
+vault_pair_5,vault_pair,5_2_route,-6.8,0.0,4.2,0,0,2932
+vault_pair_5,vault_pair,5_3_eco,-0.1,0.0,7.6,0,0,2956
+vault_pair_5,vault_pair,6_final,-0.1,0.0,7.6,0,0,2956

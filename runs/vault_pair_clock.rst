@@ -113,3 +113,44 @@ and the destination bits' fan-out to 256 AND-OR gates, are what keep the lane-se
 registers from moving further ahead. The macros' write clock still trails the far macros of
 each column, so their write pins keep their hold cells. Not run here: the function, layout,
 drc, lvs, power and ir groups.
+
+Macro gates among their buffers
+-------------------------------
+
+Each macro clock gate stood where placement had left it, at the south end of its column, and
+drove the four macro buffers over up to 85 um of wire. The far macros were clocked up to
+25 ps after the near ones, and 7 ps after the write-data registers at FF, so their write pins
+kept about 500 hold cells. The clock stage now stands each macro gate at the centre of the
+buffers that it drives before the tree is legalized, and then hangs it on the tree as before.
+
+.. code-block:: text
+
+   clock: u_port0.u_wclk_gate.u_icg on clknet_0_cclk, its sinks at 139.7 ps (were 258.5), registers at 158.2 ps
+   clock: u_port1.u_wclk_gate.u_icg on clknet_0_cclk, its sinks at 143.5 ps (were 261.4), registers at 158.2 ps
+
+The write clock now leads the registers by 15 to 18 ps at SS, and the write pins need 128 hold
+cells instead of 493. The lane-select registers of port 0 came out 3 ps after the mean at FF
+this time (port 1 1.5 ps ahead), so the spine took more hold cells than in the previous run,
+and the total share fell only a little. Functional setup at SS rose to +5.4 ps at sign-off, while
+the flow's own extraction read -0.1 ps on the same enable check. A larger lane-select gate
+(ICGx5, whose enable setup matches ICGx3's) was also tried with this change: 2,139 hold cells
+(4.51%) and -0.6 ps setup in the flow, so it was dropped.
+
+===============================  ========================  ========================
+sign-off figure                  gate at its tree          gate centred
+===============================  ========================  ========================
+setup, func SS / TT / FF         +3.1 / +58.6 / +83.5      +5.4 / +64.1 / +80.6
+hold, func SS / TT / FF          +21.3 / +12.4 / +6.9      +22.0 / +13.2 / +7.2
+setup, shift SS / TT / FF        +2,259 / +2,326 / +2,360  +2,231 / +2,308 / +2,348
+hold, shift SS / TT / FF         +20.5 / +10.5 / +2.8      +20.2 / +11.2 / +1.7
+clock-pin slew at TT (limit 60)  22.0                      21.6
+hold cells (share of area)       2,036 (4.43%)             2,108 (4.39%)
+hold cells, spine to select      1,074                     1,497
+hold cells, macro write data     493                       128
+SLVT share of cells              26.40%                    24.96%
+===============================  ========================  ========================
+
+All figures are in ps. Sign-off's slack, electrical, clocks and routing groups pass. The
+lane-select registers' arrival still moves by several picoseconds from one tree to the next,
+and each picosecond there is worth about a hundred spine hold cells. Not run here: the
+function, layout, drc, lvs, power and ir groups.

@@ -25,6 +25,21 @@ clock_tree_synthesis -max_skew 15 -sink_clustering_size 24 -sink_clustering_max_
 # data leaves early. A strong gate and a buffer at each macro carry the edge along the column.
 macro_clock_pins_attach $macro_clocks
 macro_gate_buffers BUFx12f_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL
+
+# Stand each macro gate among the buffers that it drives, so that the far macros of a column
+# are not clocked later than the near ones
+foreach gate_name [macro_gates] {
+    set gate [[ord::get_db_block] findInst $gate_name]
+    set xs {}
+    set ys {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    $gate setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
 detailed_placement
 estimate_parasitics -placement
 set ::clock_tree_built 1
