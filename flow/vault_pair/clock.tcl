@@ -67,7 +67,8 @@ foreach gate_name $select_gates {
     }
     set root [[lindex $loads 0] getInst]
     if {[llength $loads] != 1 || ![string match BUF* [[$root getMaster] getName]]} {
-        error "clock: $gate_name drives [llength $loads] pins, not one root buffer"
+        puts "clock: $gate_name drives [llength $loads] pins, not one root buffer, and keeps its tree"
+        continue
     }
     set start [clock_arrival_at [gate_sink $gate_name] CCLK SS]
     set below [[$root findITerm Y] getNet]
