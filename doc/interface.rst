@@ -474,7 +474,7 @@ Where requests meet
        after the link side ran again.
    * - link L
      - A beat in this cycle is dropped and counted, because the PHY holds no tokens. The first
-       tokens appear within 32 LCLK cycles when the core side holds no packets of the link, or
+       tokens appear within 48 LCLK cycles when the core side holds no packets of the link, or
        once it has delivered those it holds.
    * - vault pair P
      - ``vault<V>_ready`` rises within 8 VCLK cycles. A credit in the first cycle in which it is
