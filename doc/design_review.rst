@@ -208,6 +208,24 @@ runs (see :ref:`spec-verification`).
        ``ring_ready`` is high.
      - ``test=reset_ring``
      - open
+   * - 25
+     - The link side runs and publishes a one-beat packet while the core side waits. A link reset
+       clears the link side's pointer in its first cycle, because the core side is not running;
+       the core side, on a ready flag it has not yet seen fall, enters RUN and reads the abandoned
+       entry, then sees its pointer move backwards.
+     - high
+     - Each side stays down 16 of its own cycles before it clears (``buffer_handshake``).
+     - protocol model, run ``stale-ready`` finds the case without the hold and ``reset`` passes
+       with it; ``test=reset_link``, ``test=reset_core``
+     - open
+   * - 26
+     - A minimum-length ring reset of 4 cycles ends before ``ring_ready`` falls, so a word in the
+       first cycle after it is taken by a ring still in reset and lost.
+     - medium
+     - Every reset lasts at least 8 cycles of its own clock, and the ring's requester shares
+       ``rrst_n``.
+     - ``test=first_access``
+     - open
 
 Checks that found no fault
 --------------------------

@@ -12,3 +12,4 @@ controllers, at one beat per link clock on every link.
    interface
    integration
    design_review
+   model
