@@ -90,7 +90,7 @@ $(XBAR_BUILD)/4_cts.odb: $(XBAR_KEYS)/clock.key
 	$(call xbar_run,4_cts,$(LAYOUT) flow/xbar/clock.tcl)
 
 # Global route, with repair on its wires
-$(XBAR_KEYS)/grt.key: $(XBAR_BUILD)/4_cts.odb $(XBAR_LAYOUT_INPUTS) flow/lib/clock.tcl flow/lib/tree.tcl \
+$(XBAR_KEYS)/grt.key: $(XBAR_BUILD)/4_cts.odb $(XBAR_LAYOUT_INPUTS) flow/lib/clock.tcl flow/lib/tree.tcl flow/lib/slew.tcl \
 		flow/xbar/grt.tcl FORCE
 	$(xbar_key)
 
@@ -98,7 +98,7 @@ $(XBAR_BUILD)/5_1_grt.odb: $(XBAR_KEYS)/grt.key
 	$(call xbar_run,5_1_grt,$(LAYOUT) flow/xbar/grt.tcl)
 
 # Detailed route, antennas and repair on extracted wires
-$(XBAR_KEYS)/route.key: $(XBAR_BUILD)/5_1_grt.odb $(XBAR_LAYOUT_INPUTS) flow/lib/clock.tcl flow/lib/tree.tcl \
+$(XBAR_KEYS)/route.key: $(XBAR_BUILD)/5_1_grt.odb $(XBAR_LAYOUT_INPUTS) flow/lib/clock.tcl flow/lib/tree.tcl flow/lib/slew.tcl \
 		flow/xbar/route.tcl FORCE
 	$(xbar_key)
 
@@ -106,7 +106,7 @@ $(XBAR_BUILD)/5_2_route.odb: $(XBAR_KEYS)/route.key
 	$(call xbar_run,5_2_route,$(LAYOUT) flow/xbar/route.tcl)
 
 # Filler, final layout, DEF and netlist
-$(XBAR_KEYS)/final.key: $(XBAR_BUILD)/5_2_route.odb $(XBAR_LAYOUT_INPUTS) flow/lib/clock.tcl flow/lib/tree.tcl \
+$(XBAR_KEYS)/final.key: $(XBAR_BUILD)/5_2_route.odb $(XBAR_LAYOUT_INPUTS) flow/lib/clock.tcl flow/lib/tree.tcl flow/lib/slew.tcl \
 		flow/xbar/finish.tcl FORCE
 	$(xbar_key)
 

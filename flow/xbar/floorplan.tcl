@@ -72,7 +72,7 @@ initialize_floorplan -site asap7sc7p5t \
     -core_area [list $core_margin $core_margin $core_right $core_margin $core_right $core_notch_y \
         $core_notch_x $core_notch_y $core_notch_x $core_top $core_margin $core_top]
 source $platform/openRoad/make_tracks.tcl
-flow_set_wires
+xbar_set_wires
 
 # Swap the flops for scan flops
 # The swap makes each flop anew, so it comes ahead of the placement groups, which would lose them.
@@ -126,6 +126,23 @@ foreach entry [lsort -integer -index 0 $partitions] {
     $inst setPlacementStatus FIRM
     set pair_span($pair) [list $x [expr {$x + $pair_width}]]
 }
+# Keep the top's routes out of the partitions
+# The partition's abstract lists its own wires as obstructions and leaves the gaps between them
+# open, which the global router takes as room for the top's wires and then overfills. The
+# partitions route to M6, so M1 to M6 are closed over each of them. The pins stand on M3 and M5 at
+# the north and south edges, so those two layers stay open in a 0.5 um band at each edge, where
+# the top's wires come down onto the pins; the horizontal layers close over the whole partition,
+# so that the router reaches the pins from outside rather than along the edge.
+set pin_band 0.5
+foreach entry $partitions {
+    set box [[lindex $entry 1] getBBox]
+    foreach layer {M1 M2 M3 M4 M5 M6} {
+        set band [expr {$layer in {M3 M5} ? round($pin_band * $micron) : 0}]
+        odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] \
+            [expr {[$box yMin] + $band}] [$box xMax] [expr {[$box yMax] - $band}]
+    }
+}
+
 puts [format "partition row: pitch %.3f um, channels %.3f um, from x %.3f to %.3f, y %.3f to %.3f" \
     $pair_pitch [expr {$pair_pitch - $pair_width}] $row_left [expr {$row_left + $row_width}] $row_bottom $row_top]
 
@@ -209,13 +226,18 @@ for {set link 0} {$link < 4} {incr link} {
 
 # Hold the spine's middle bank at the die's centre line
 # The middle registers drive every partition's spine pins, from the west end of the row to the east
-# end, so they stand within 45 um of x = 274 um near the bottom of the north band, 8 um clear of the
-# partition row for the wires that drop into it. Left free, timing-driven placement pulls them west
-# toward the link units and leaves 420 um to the far partition.
+# end, so they stand within 45 um of the die's centre line, 8 um clear of the partition row for the
+# wires that drop into it. Left free, timing-driven placement pulls them west toward the link units
+# and leaves 420 um to the far partition. About 2,200 spine wires leave the bank westward, the
+# launch wires in and the wires to partitions 0 to 3 out, so the bank is 80 um tall: in 40 um
+# they took 90% of the horizontal tracks at its west side.
+set middle_half_width 45.0
+set middle_height 80.0
 set middle [odb::dbRegion_create $block spine_middle]
 $middle setRegionType INCLUSIVE
-odb::dbBox_create $middle [expr {round(($die_width / 2 - 45.0) * $micron)}] [expr {round(($row_top + 8.0) * $micron)}] \
-    [expr {round(($die_width / 2 + 45.0) * $micron)}] [expr {round(($row_top + 48.0) * $micron)}]
+odb::dbBox_create $middle [expr {round(($die_width / 2 - $middle_half_width) * $micron)}] \
+    [expr {round(($row_top + 8.0) * $micron)}] [expr {round(($die_width / 2 + $middle_half_width) * $micron)}] \
+    [expr {round(($row_top + 8.0 + $middle_height) * $micron)}]
 set group [odb::dbGroup_create $middle spine_middle]
 set members 0
 foreach inst [$block getInsts] {
@@ -224,7 +246,7 @@ foreach inst [$block getInsts] {
         incr members
     }
 }
-puts "spine middle bank: $members cells within 45 um of x = [expr {$die_width / 2}] um"
+puts "spine middle bank: $members cells within $middle_half_width um of x = [expr {$die_width / 2}] um"
 
 # Cut rows and place taps
 # A horizontal halo of 2.2 um leaves the 4 um channels between partitions without rows, since nothing

@@ -20,24 +20,6 @@ read_sdc $block_sdc
 # Buffer the ports, so that no pin drives or loads logic straight from outside
 buffer_ports -inputs -outputs
 
-# Keep the spine on the upper layers
-# Each spine net runs from the middle bank up to 250 um to the far partitions' pins, so it takes
-# the horizontal M4 and M6 and the vertical M5 and M7, and keeps off M2 and M3.
-set spine_nets {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "vault_pair"} continue
-    foreach iterm [$inst getITerms] {
-        if {![string match spine_* [[$iterm getMTerm] getName]]} continue
-        set net [$iterm getNet]
-        if {$net ne "NULL" && $net ne ""} {
-            lappend spine_nets [$net getName]
-        }
-    }
-}
-set spine_nets [lsort -unique $spine_nets]
-set_net_routing -layers M4-M7 [get_nets $spine_nets]
-puts "place: [llength $spine_nets] spine nets on M4 to M7"
-
 # Place again for timing, from the start, with the chains in
 global_placement -timing_driven -density 0.62 -random_seed 1
 

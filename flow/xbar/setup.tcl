@@ -38,6 +38,15 @@ proc xbar_read_netlist {netlist} {
     set_dont_use $::kit_dont_use
 }
 
+# Estimate wires from the kit's extraction rules
+# The spine's nets run up to 250 um with eight loads, and the layers' mean values that the kit
+# gives for estimates read them at about half the load that the global routes then show, so
+# placement and the tree's repairs buffered them too lightly.
+proc xbar_set_wires {} {
+    flow_set_wires
+    set_extraction_rules_file $::kit_dir/rcx_patterns.rules
+}
+
 # Open a saved stage with one scene a corner, the first for setup
 proc xbar_open {database corners} {
     define_corners {*}$corners
@@ -53,6 +62,6 @@ proc xbar_open {database corners} {
     }
     read_db $database
     read_sdc $::block_sdc
-    flow_set_wires
+    xbar_set_wires
     set_dont_use $::kit_dont_use
 }

@@ -1,0 +1,25 @@
+# xbar detailed route
+
+source flow/xbar/setup.tcl
+source flow/lib/clock.tcl
+source flow/lib/report.tcl
+set ::clock_tree_built 1
+xbar_open $block_dir/5_1_grt.odb {SS FF}
+
+# Route on the tracks
+detailed_route -output_drc $report_dir/5_2_route_drc.rpt -droute_time_limit 3600 -verbose 1
+
+# Repair antennas, if the rules find any
+set antennas [check_antennas]
+puts "route: $antennas antenna violations"
+if {$antennas > 0} {
+    repair_antennas
+    detailed_route -output_drc $report_dir/5_2_route_drc.rpt -verbose 1
+}
+write_db $block_dir/5_2_route.odb
+
+# Time on extracted wires
+extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
+report_clock_trees 5_2_route
+report_stage 5_2_route
+report_stage_corners 5_2_route
