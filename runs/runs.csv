@@ -23,3 +23,8 @@ vault_pair_5,vault_pair,5_1_grt,-13.7,0.0,6.4,0,,2932
 vault_pair_5,vault_pair,5_2_route,-6.8,0.0,4.2,0,0,2932
 vault_pair_5,vault_pair,5_3_eco,-0.1,0.0,7.6,0,0,2956
 vault_pair_5,vault_pair,6_final,-0.1,0.0,7.6,0,0,2956
+vault_pair_6,vault_pair,4_cts,0.0,0.0,5.5,,,2941
+vault_pair_6,vault_pair,5_1_grt,-3.4,0.0,5.0,0,,2947
+vault_pair_6,vault_pair,5_2_route,1.5,0.0,1.0,0,0,2947
+vault_pair_6,vault_pair,5_3_eco,3.3,0.0,6.1,0,0,2972
+vault_pair_6,vault_pair,6_final,3.3,0.0,6.0,0,0,2972

@@ -49,3 +49,52 @@ All figures are in ps. The worst shift-mode hold is now a Gray pointer into its 
 (``u_port0.u_read.freed_gray[5]`` to ``u_port0.u_write.u_freed_sync.stage1[5]``, +3.0 ps at
 FF). Not run here: the function, layout, drc, lvs, power and ir groups. Paths through the
 queue macros rest on their typical view and are estimates.
+
+Sixteen more handshake registers
+--------------------------------
+
+Each buffer handshake now stays down for 16 cycles before it clears its pointers, which adds
+16 registers to the partition. From that netlist the tree builder gave a core tree about
+20 ps deeper (166 to 189 ps at SS) and a vault tree about 30 ps shallower, and the lane-select
+gates came out with two and three buffers below them, where the clock stage had expected one.
+The flow as it stood then missed:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.017281 ns (at least 0), spine_dest[7] to u_port1.u_write.u_select.u_data_gate.u_icg/ENA; 2 of 6157 endpoints miss, by 0.01987 ns in all
+   fail hold/shift/FF: -0.017912 ns (at least 0), u_port1.u_read.freed_gray[6]$_DFFE_PP_/QN to u_port1.u_write.u_freed_sync.stage1[6]$_DFF_P_/D; 52 of 6156 endpoints miss, by 0.2737 ns in all
+   FAIL: SCLK SS skew 122.4 ps (limit 120), insertion 63.4 to 185.8 ps (limit 650), 2767 pins
+
+The flow's own clock stage, as it was before these changes, missed the same way on this netlist
+(SCLK skew 125.8 ps, setup -18.1 ps at SS in the flow), so the cause is the new tree. Three
+changes followed:
+
+- Repair had sized the lane-select gates to ICGx8DC, whose enable setup is 20 ps longer than
+  ICGx3's, on the path that sets the partition's setup slack. The clock stage now holds them at
+  ICGx5, whose enable setup is that of ICGx3, and keeps them from later resizing.
+- The vault side's Gray pointers and handshake flags into the core side's synchronizers (18
+  pins) now miss in shift like the ring's requests, so they get a delay cell each (HB3xp67),
+  23 pins in all.
+- The ring tree gets one buffer ahead of its root, which takes it from 64 to 86 ps at SS and
+  SCLK skew to 102.8 ps. The ring's requests into the counters' synchronizers, which missed by
+  1.9 ps in shift at FF with the other two changes alone, then meet.
+
+Sign-off's slack, electrical, clocks and routing groups pass on the layout of this netlist:
+
+================================  ====================  ====================
+sign-off figure                   flow as it stood      three changes
+================================  ====================  ====================
+setup, func SS / TT / FF          -17.3 / n.r. / n.r.   +3.4 / +57.6 / +81.2
+hold, func SS / TT / FF           n.r.                  +19.9 / +12.0 / +5.8
+hold, shift SS / TT / FF          -8.2 / -14.0 / -17.9  +17.4 / +7.8 / +2.4
+clock-pin slew at TT (limit 60)   n.r.                  21.6
+SCLK skew at SS (own check, 120)  122.4                 102.8
+hold cells (share of area)        2,148 (4.38%)         2,062 (4.37%)
+SLVT share of cells               25.15%                25.34%
+================================  ====================  ====================
+
+All figures are in ps, and n.r. marks a figure that the failing run did not report. Of the
+hold cells, 1,397 still stand between the spine and the lane-select registers (their gates
+now hang one level down and drive their own trees, so port 1's registers come about 7 ps
+after the mean at FF) and 277 at the macros' write pins. Not run here: the function, layout,
+drc, lvs, power and ir groups.

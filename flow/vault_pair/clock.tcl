@@ -19,6 +19,14 @@ clock_tree_synthesis -max_skew 15 -sink_clustering_size 24 -sink_clustering_max_
     -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
     -root_buf BUFx16f_ASAP7_75t_SL -apply_ndr none
 
+# Delay the ring tree by one buffer ahead of its root. In shift the ring registers share SCLK
+# with the core registers, whose tree is about 120 ps deeper at SS, and the ring's requests
+# feed the core and vault sides' synchronizers.
+set ring_root [[[[ord::get_db_block] findBTerm rclk] getNet] getITerms]
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL \
+    -load_pins [lmap iterm $ring_root { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }] \
+    -buffer_name ring_clock_delay -net_name ring_clock_delay_net
+
 # Hang each macro gate on the register tree where the macros' clock leads the registers of
 # the same clock by about 30 ps at the slow corner. The registers that launch the macros'
 # address and data then meet the 50 ps hold of the macro pins with few buffers, and the read
@@ -49,14 +57,18 @@ foreach {clock port} {CCLK cclk VCLK vclk} {
 }
 
 # Clock the lane-select registers ahead of the mean. The spine's inputs reach them through
-# one AND-OR gate and are timed from the mean arrival with no hold budget. Their gate already
-# hangs on the root net, so the root buffer of the tree below it is taken out and the gate
-# drives the next level itself. The gate keeps its size: a larger one has a longer enable
-# setup, and the spine's destination bits into that enable set the partition's setup slack.
+# one AND-OR gate and are timed from the mean arrival with no hold budget. Where the tree
+# builder put a single root buffer below the gate, that buffer is taken out and the gate
+# drives the next level itself.
+# The spine's destination bits into the gate's enable set the partition's setup slack, so the
+# gate is held at ICGx5, the largest size without a longer enable setup. Repair had chosen
+# ICGx8DC, whose enable setup is 20 ps longer.
 set select_gates [lmap inst [get_cells -hier *u_select.u_data_gate.u_icg] { get_name $inst }]
 gates_lead $select_gates CCLK cclk 10 SS
 set block [ord::get_db_block]
 foreach gate_name $select_gates {
+    replace_cell $gate_name ICGx5_ASAP7_75t_SL
+    set_dont_touch [get_cells $gate_name]
     set gate [$block findInst $gate_name]
     set gated [[$gate findITerm GCLK] getNet]
     set loads {}

@@ -11,14 +11,17 @@ set stage 5_3_eco
 flow_open_corners $database {SS FF}
 
 # Delay the shift-mode crossings into the synchronizers
-# In shift every tree runs on SCLK, so a ring request from the shallow ring tree reaches a
-# counter's request synchronizer on the deeper core or vault tree, and the raw vault reset
-# reaches its synchronizer, about 36 ps too early at FF. A whole shift-mode hold repair
-# buffered functional paths as well and cost 41 ps of functional setup, so each of these
-# pins gets one delay cell of its own. The pins are crossings in functional mode, bounded
-# only by set_max_delay.
+# In shift every tree runs on SCLK, so a synchronizer's first stage on a deeper tree than the
+# register that feeds it sees its data early: the ring's requests into the counters'
+# synchronizers (about 36 ps at FF), the vault side's Gray pointer and handshake flags into the
+# core side's, and the raw vault reset into its synchronizer. A whole shift-mode hold repair
+# buffered functional paths as well and cost 41 ps of functional setup, so each of these pins
+# gets one delay cell of its own. In functional mode they are crossings, bounded only by
+# set_max_delay.
 set crossing_delays {
     {u_port*_counter.u_req_sync.stage1$_DFF_P_/D} 4 HB4xp67_ASAP7_75t_R
+    {u_port*.u_write.u_freed_sync.stage1*/D} 14 HB3xp67_ASAP7_75t_R
+    {u_port*.u_write.u_handshake.u_*_sync.stage1$_DFF_P_/D} 4 HB3xp67_ASAP7_75t_R
     {u_vault_reset_sync.stage1_n$_DFF_P_/D} 1 HB2xp67_ASAP7_75t_R
 }
 set delay_count 0
@@ -30,10 +33,10 @@ foreach {pattern expected cell} $crossing_delays {
     foreach pin $pins {
         set name shift_hold_$delay_count
         insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $name -net_name ${name}_net
-        set_dont_touch [get_cells ${name}*]
         incr delay_count
     }
 }
+set_dont_touch [get_cells shift_hold_*]
 puts "eco: $delay_count delay cells on shift-mode crossings"
 
 # Legalize the delay cells alone, with every other cell held where it is routed
