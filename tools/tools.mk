@@ -7,7 +7,7 @@
 SYNTHESIS = TMPDIR=/tmp gatesyn tools/synth.tcl
 
 # Layout: runs one OpenROAD script and exits
-LAYOUT = laypnr -no_splash -exit
+LAYOUT = FLOW_HOOKS=tools/hooks/layout.tcl laypnr -no_splash -exit
 
 # Pictures of a layout, from DEF
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit

@@ -1,0 +1,19 @@
+# Layout tool hooks
+
+# Repair setup and hold on a routed layout, reroute what changed and write the router's
+# violations to a report
+proc flow_repair_routed {setup_margin hold_margin rules drc_report} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $rules] \
+        -route_args [list -output_drc $drc_report]
+}
+
+# Write the failing endpoints of the loaded layout as a table
+proc flow_report_failing {file {count 200}} {
+    report_failing_paths -format tsv -max_count $count -file $file
+}
+
+# Extract the loaded layout's parasitics for timing, estimating nets that are not yet routed
+proc flow_extract {rules} {
+    extract_parasitics -for_timing -ext_model_file $rules
+}
