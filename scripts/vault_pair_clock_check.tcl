@@ -16,7 +16,7 @@ if {![file exists $database]} {
 set block_sdc [expr {$mode eq "shift" ? "constraints/vault_pair_shift.sdc" : "constraints/vault_pair_func.sdc"}]
 set ::clock_tree_built 1
 flow_open $database $corner
-extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
+flow_extract $kit_dir/rcx_patterns.rules
 puts "clock check: $database, $mode mode, $corner"
 
 # Collect the latency of every register and macro clock pin, midway between early and late

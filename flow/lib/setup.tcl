@@ -2,6 +2,11 @@
 
 source flow/lib/kit.tcl
 
+# Load the layout tool's hooks, which make names in FLOW_HOOKS
+if {[info exists ::env(FLOW_HOOKS)]} {
+    source $::env(FLOW_HOOKS)
+}
+
 # Return the value of a flow variable from make, or the default
 proc flow_env {name {default ""}} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {

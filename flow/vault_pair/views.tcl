@@ -9,5 +9,5 @@ set ::clock_tree_built 1
 set corner [flow_env FLOW_CORNER SS]
 flow_open $block_dir/6_final.odb $corner
 
-extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
+flow_extract $kit_dir/rcx_patterns.rules
 write_timing_model -library_name vault_pair_$corner $block_dir/vault_pair_$corner.lib
