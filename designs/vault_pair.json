@@ -91,7 +91,8 @@
   "spec": "doc/spec.rst",
   "model": "tb/xbar_ref_pkg.sv",
   "macros": [
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "fakeregfile_128x64"
   ],
   "platform": "asap7",
   "flow": {

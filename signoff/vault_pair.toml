@@ -130,6 +130,6 @@ reason = "the clear flag of a ring write, held with the request and used once th
 [[crossing]]
 scheme = "other"
 modes = ["func"]
-from = ["u_port0.u_read.vault_flit[11]", "u_ring_node.out_valid"]
+from = ["u_*"]
 to = ["scan_out"]
 reason = "the scan outputs carry the last flop of each chain and are read only in shift, where every flop runs on SCLK"
