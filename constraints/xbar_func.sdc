@@ -77,10 +77,14 @@ for {set link 0} {$link < 4} {incr link} {
 
 # Scan lockup latches
 # The flow stitches the chains with a lockup latch wherever a chain changes clock domain. In functional
-# mode scan_en is low, so no register captures what a latch passes, and the shift mode times these paths.
+# mode scan_en is low, so no register captures what a latch passes, and the shift mode times these
+# paths. They still cross between asynchronous clocks here, so each keeps the core period as a bound,
+# like the other crossings, and no hold check.
 set lockups [get_cells -quiet scan_lockup_*]
 if {[llength $lockups]} {
-    set_false_path -through [get_pins -of_objects $lockups -filter "direction == output"]
+    set lockup_outputs [get_pins -of_objects $lockups -filter "direction == output"]
+    set_max_delay $core_period -ignore_clock_latency -through $lockup_outputs
+    set_false_path -hold -through $lockup_outputs
 }
 
 # Bound the reset pins

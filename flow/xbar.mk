@@ -29,7 +29,7 @@ XBAR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_OUT=$(XBAR_BUILD) FLOW_THREADS=$(XB
 XBAR_LIB_TCL := flow/lib/kit.tcl flow/lib/setup.tcl flow/lib/report.tcl flow/xbar/setup.tcl
 XBAR_LAYOUT_INPUTS := $(XBAR_SDC) $(XBAR_LIB_TCL)
 
-.PHONY: xbar xbar-synth xbar-floorplan xbar-place xbar-clock xbar-grt xbar-route xbar-final xbar-gds \
+.PHONY: xbar xbar-synth xbar-floorplan xbar-place xbar-clock xbar-grt xbar-route xbar-eco xbar-final xbar-gds \
 	xbar-picture xbar-check xbar-early
 
 xbar: xbar-check xbar-gds xbar-scripts
@@ -39,6 +39,7 @@ xbar-place: $(XBAR_BUILD)/placed.def
 xbar-clock: $(XBAR_BUILD)/4_cts.odb
 xbar-grt: $(XBAR_BUILD)/5_1_grt.odb
 xbar-route: $(XBAR_BUILD)/5_2_route.odb
+xbar-eco: $(XBAR_BUILD)/5_3_eco.odb
 xbar-final: $(XBAR_BUILD)/6_final.def
 xbar-gds: $(XBAR_BUILD)/6_final.gds
 xbar-picture: doc/img/xbar_place.png doc/img/xbar_route.png
@@ -97,7 +98,7 @@ $(XBAR_KEYS)/grt.key: $(XBAR_BUILD)/4_cts.odb $(XBAR_LAYOUT_INPUTS) flow/lib/clo
 $(XBAR_BUILD)/5_1_grt.odb: $(XBAR_KEYS)/grt.key
 	$(call xbar_run,5_1_grt,$(LAYOUT) flow/xbar/grt.tcl)
 
-# Detailed route, antennas and repair on extracted wires
+# Detailed route and antennas
 $(XBAR_KEYS)/route.key: $(XBAR_BUILD)/5_1_grt.odb $(XBAR_LAYOUT_INPUTS) flow/lib/clock.tcl flow/lib/tree.tcl flow/lib/slew.tcl \
 		flow/xbar/route.tcl FORCE
 	$(xbar_key)
@@ -105,9 +106,15 @@ $(XBAR_KEYS)/route.key: $(XBAR_BUILD)/5_1_grt.odb $(XBAR_LAYOUT_INPUTS) flow/lib
 $(XBAR_BUILD)/5_2_route.odb: $(XBAR_KEYS)/route.key
 	$(call xbar_run,5_2_route,$(LAYOUT) flow/xbar/route.tcl)
 
+# Repair on extracted wires, routing what it changes
+$(XBAR_KEYS)/eco.key: $(XBAR_BUILD)/5_2_route.odb $(XBAR_LAYOUT_INPUTS) flow/lib/clock.tcl flow/xbar/eco.tcl FORCE
+	$(xbar_key)
+
+$(XBAR_BUILD)/5_3_eco.odb: $(XBAR_KEYS)/eco.key
+	$(call xbar_run,5_3_eco,$(LAYOUT) flow/xbar/eco.tcl)
+
 # Filler, final layout, DEF and netlist
-$(XBAR_KEYS)/final.key: $(XBAR_BUILD)/5_2_route.odb $(XBAR_LAYOUT_INPUTS) flow/lib/clock.tcl flow/lib/tree.tcl flow/lib/slew.tcl \
-		flow/xbar/finish.tcl FORCE
+$(XBAR_KEYS)/final.key: $(XBAR_BUILD)/5_3_eco.odb $(XBAR_LAYOUT_INPUTS) flow/lib/clock.tcl flow/xbar/finish.tcl FORCE
 	$(xbar_key)
 
 $(XBAR_BUILD)/6_final.def: $(XBAR_KEYS)/final.key
@@ -132,6 +139,9 @@ $(XBAR_BUILD)/6_final.gds: $(XBAR_BUILD)/6_final.def $(XBAR_BUILD)/klayout.lyt
 doc/img/xbar_place.png: $(XBAR_BUILD)/placed.def flow/xbar/picture.tcl
 	$(call xbar_run,picture,XBAR_DEF=$< XBAR_IMAGE=$@ $(PICTURE) flow/xbar/picture.tcl)
 
+doc/img/xbar_route.png: $(XBAR_BUILD)/6_final.def flow/xbar/picture.tcl
+	$(call xbar_run,picture_route,XBAR_DEF=$< XBAR_IMAGE=$@ $(PICTURE) flow/xbar/picture.tcl)
+
 # Hold the floorplan to the starting utilization, and the placed layout to the floorplan and scan rules
 xbar-check: $(XBAR_BUILD)/placed.def
 	$(call xbar_run,check_floorplan,XBAR_STAGE=floorplan XBAR_DEF=$(XBAR_BUILD)/floorplan.def \
@@ -143,3 +153,35 @@ xbar-check: $(XBAR_BUILD)/placed.def
 # Sign-off's early checks on the placed layout
 xbar-early: $(XBAR_BUILD)/placed.def
 	signoff run signoff/xbar.toml --early $<
+
+# Skew and insertion delay of each functional clock at both corners, flat across the partitions
+XBAR_CLOCK_RUNS := clock_SS clock_FF
+.PHONY: xbar-scripts xbar-clock-check xbar-clock-check-catch xbar-hold-share xbar-slvt-share
+xbar-scripts: xbar-clock-check xbar-hold-share xbar-slvt-share
+
+xbar-clock-check: $(XBAR_BUILD)/6_final.def
+	@status=0; for corner in SS FF; do \
+		$(XBAR_ENV) FLOW_MODE=func FLOW_CORNER=$$corner $(LAYOUT) scripts/xbar_clock_check.tcl \
+			> $(XBAR_LOGS)/clock_$$corner.log 2>&1 || status=1; \
+		grep -E "^(pass|FAIL)" $(XBAR_LOGS)/clock_$$corner.log || { tail -5 $(XBAR_LOGS)/clock_$$corner.log; status=1; }; \
+	done; exit $$status
+
+# The clock check must fail when the partition's own tree is 200 ps later than its view says
+xbar-clock-check-catch: $(XBAR_BUILD)/6_final.def
+	@mkdir -p $(XBAR_BUILD)/catch
+	awk '/timing_type : (min|max)_clock_tree_path/ { late = 1 } \
+		late && /values\(/ { n = split($$0, part, "\""); m = split(part[2], v, ","); s = ""; \
+			for (i = 1; i <= m; i++) s = s (i > 1 ? "," : "") (v[i] + 200); \
+			$$0 = part[1] "\"" s "\"" part[3]; late = 0 } { print }' \
+		$(dir $(XBAR_PAIR_LEF))vault_pair_SS.lib > $(XBAR_BUILD)/catch/vault_pair_SS_late.lib
+	$(XBAR_ENV) XBAR_PAIR_VIEW=$(XBAR_BUILD)/catch/vault_pair_SS_late.lib FLOW_CORNER=SS \
+		scripts/expect_failure.sh "FAIL: CCLK" $(LAYOUT) scripts/xbar_clock_check.tcl
+
+# Hold-buffer and SLVT shares of the routed layout
+xbar-hold-share: $(XBAR_BUILD)/6_final.def
+	$(call xbar_run,hold_share,FLOW_DEF=$< FLOW_SHARE=hold $(LAYOUT_CHECK) scripts/xbar_cell_share.tcl)
+	@grep -E "^(pass|FAIL)" $(XBAR_LOGS)/hold_share.log
+
+xbar-slvt-share: $(XBAR_BUILD)/6_final.def
+	$(call xbar_run,slvt_share,FLOW_DEF=$< FLOW_SHARE=slvt $(LAYOUT_CHECK) scripts/xbar_cell_share.tcl)
+	@grep -E "^(pass|FAIL)" $(XBAR_LOGS)/slvt_share.log

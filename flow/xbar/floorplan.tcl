@@ -27,7 +27,7 @@ proc snap {value grid} {
 set row_height 0.27
 set site_width 0.054
 set core_margin 1.08
-set target_utilization 0.56
+set target_utilization [flow_env XBAR_UTILIZATION 0.56]
 set tap_share 0.002
 set used 0.0
 foreach inst [$block getInsts] {

@@ -12,13 +12,18 @@ global_route -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage_corners 5_1_grt_first
 
-# Repair on the routes' wires, then route what moved, up to four times, and keep the best round
+# Repair on the routes' wires, then route what moved, up to four times, and keep the best routing
 # The routes read the spine's nets slower than the estimates did, so setup repair sizes their
 # drivers and repeaters. The general repair of slews is left out: near the partitions it buffers
 # every net into or over them (some 33,000 buffers), which the band above the row cannot route.
 # Only the few nets that break a limit get a stronger driver. Each round's routing moves the
 # spine's detours, and with them its worst slack by up to 300 ps, so the best round is kept.
-set best ""
+set best [lindex [scene_slack SS max] 0]
+write_db $block_dir/5_1_grt.odb
+report_clock_trees 5_1_grt
+report_stage 5_1_grt
+report_stage_corners 5_1_grt
+puts "grt: first routing kept, slow setup slack $best ps"
 foreach round {1 2 3 4} {
     global_route -start_incremental
     repair_timing -setup -setup_margin 30 -skip_last_gasp -skip_cell_moves
@@ -27,11 +32,15 @@ foreach round {1 2 3 4} {
     repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -warn_on_max_buffer_count -skip_cell_moves
     set_dont_use $kit_dont_use
     detailed_placement
-    global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion.rpt
+    # A round whose routing ends with overflow ends the repairs; the best round before it stands
+    if {[catch {global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion.rpt} message]} {
+        puts "grt: round $round left overflow ($message), repairs end"
+        break
+    }
     estimate_parasitics -global_routing
     report_stage_corners 5_1_grt_round$round
     set slack [lindex [scene_slack SS max] 0]
-    if {$best eq "" || $slack > $best} {
+    if {$slack > $best} {
         set best $slack
         write_db $block_dir/5_1_grt.odb
         report_clock_trees 5_1_grt
