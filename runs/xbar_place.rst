@@ -66,3 +66,42 @@ The header decode needs a register at the macro's pins, a change of the RTL. The
 are left to layer assignment on M6 and M7 after global routing.
 
 Not run: clock tree, hold, scan stitching at the top, routing, and the shift mode.
+
+Second placement: 56%, scan and the link read groups
+----------------------------------------------------
+
+The second placement starts at 55.9% on the 523.8 x 261.9 um die (``runs/xbar_floorplan.rst``),
+with the resynthesized netlist (43,033 cells, 11,066 flops, 6,409 um2 of cells besides the
+macros; the header decode fix of the link read side is in), the scan flops swapped and the eight
+chains stitched after a first global placement. Timing is read at the slow corner with ideal
+clocks.
+
+The resynthesized header decode still runs from the header macro's read data (240 ps with the
+macro's derate) through nine gates to ``header_pointer`` and ``request_dest``. Placed freely, the
+read control stood 120 um east of the header macro's pins, which face west, and those paths
+missed by up to 210 ps:
+
+.. code-block:: text
+
+   u_link0.u_buffer.g_macro[0].u_macro/rdata_out[1]   239.8   239.8 v
+   max_length14395/Y (BUFx5_ASAP7_75t_R)               42.8   282.6 v    (eight such buffers)
+   u_link0.u_read.header_pointer[5]$_DFFE_PP_/D               879.6 v    -209.9 (VIOLATED)
+
+The header macro of links 2 and 3 now faces east, to the open rows, and each link's 158 read
+control flops are held in the 28 um of rows that its header macro faces. The first attempt left
+the groups empty, because the scan swap, which came after them, makes every flop anew; the swap
+now comes first.
+
+=====================================  ================  ================  ================
+figure (slow corner, ideal clocks)     scan, free        groups empty      groups held
+=====================================  ================  ================  ================
+CCLK worst slack                       -209.9 ps         -136.7 ps         -38.0 ps
+CCLK total negative slack              -17,736 ps        -2,939 ps         -480 ps
+LCLK worst slack                       -51.8 ps          -31.2 ps          -76.9 ps
+=====================================  ================  ================  ================
+
+The LCLK0 miss is a full adder of the CRC check driving 5 fF with a 240 ps slew, which the
+repair after the tree resizes. Later placements of the same floorplan, with the partitions
+closed to the top's wires and estimates from the extraction rules, read CCLK between -3 and
+-218 ps: the slack of the spine's long nets moves by that much with the thread count and the
+order of repairs, and the tree stage's repair closes it on estimated wires (+0.3 to +10 ps).
