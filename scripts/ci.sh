@@ -7,9 +7,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# Sign-off's checks of the sources. Mutants join them from the first landing whose bench passes:
-# set BENCH_CHECKS to lock,design,bench,mutants then.
-BENCH_CHECKS=lock,design,bench
+# Sign-off's checks of the sources: the bench passes, so mutants are in, and coverage from RTL freeze
+BENCH_CHECKS=lock,design,bench,coverage,mutants
+BENCH_CORES=8
 
 # The top's flow as far as it goes: set TOP_FLOW to xbar once make xbar routes the top.
 TOP_FLOW=xbar-place
@@ -48,7 +48,7 @@ early() {
     signoff run "signoff/$level.toml" --early "$layout" --out "build/signoff/ci_early_$level"
 }
 
-step bench signoff run signoff/xbar.toml --only "$BENCH_CHECKS" --out build/signoff/ci_bench
+step bench signoff run signoff/xbar.toml -j "$BENCH_CORES" --only "$BENCH_CHECKS" --out build/signoff/ci_bench
 step flow-vault_pair make --no-print-directory vault_pair
 step flow-xbar make --no-print-directory "$TOP_FLOW"
 step early-vault_pair early vault_pair build/vault_pair/3_place.def
