@@ -17,3 +17,8 @@ proc flow_report_failing {file {count 200}} {
 proc flow_extract {rules} {
     extract_parasitics -for_timing -ext_model_file $rules
 }
+
+# Have estimates foretell extraction by the given rules, in place of the layers' mean values
+proc flow_estimate_by_rules {rules} {
+    set_extraction_rules_file $rules
+}
