@@ -4,8 +4,9 @@ source flow/xbar/setup.tcl
 source flow/lib/clock.tcl
 source flow/lib/tree.tcl
 
-# Limits per clock: skew and insertion delay in ps
-set limits {CCLK {120 650} LCLK {60 380} VCLK {60 380} RCLK {60 380} SCLK {120 650}}
+# Limits per clock: skew and insertion delay in ps. The specification gives the ring clock no
+# limit of its own; it spans the die like the core clock, so it takes the core clock's.
+set limits {CCLK {120 650} LCLK {60 380} VCLK {60 380} RCLK {120 650}}
 set corner [flow_env FLOW_CORNER SS]
 set mode [flow_env FLOW_MODE func]
 set database [flow_env FLOW_DATABASE $block_dir/6_final.odb]
@@ -23,7 +24,7 @@ xbar_open $database [list $corner]
 if {[flow_env FLOW_PARASITICS extract] eq "estimate"} {
     estimate_parasitics -placement
 } else {
-    extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
+    flow_extract $kit_dir/rcx_patterns.rules
 }
 puts "clock check: $database, $mode mode, $corner, partition view $view"
 

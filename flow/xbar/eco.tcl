@@ -10,10 +10,9 @@ xbar_open $block_dir/5_2_route.odb {SS FF}
 # Time on extracted wires and repair, then route and extract again. The hold margin covers the
 # few picoseconds by which the sign-off extraction reads hold worse than this one.
 set rules $kit_dir/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $rules
+flow_extract $rules
 unset_dont_use [get_lib_cells HB*]
-repair_routed_timing -setup_margin 2 -hold_margin 6 -extract_args [list -ext_model_file $rules] \
-    -route_args [list -output_drc $report_dir/${stage}_drc.rpt]
+flow_repair_routed 2 6 $rules $report_dir/${stage}_drc.rpt
 set_dont_use $kit_dont_use
 write_db $block_dir/$stage.odb
 

@@ -21,7 +21,7 @@ write_def $block_dir/6_final.def
 write_verilog -remove_cells $fillers $block_dir/6_final.v
 
 # Time the final layout on extracted wires
-extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
+flow_extract $kit_dir/rcx_patterns.rules
 report_clock_trees 6_final
 report_stage 6_final
 report_stage_corners 6_final

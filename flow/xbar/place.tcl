@@ -48,7 +48,7 @@ foreach clock [all_clocks] {
 }
 close $paths
 report_checks -path_delay max -path_group CCLK -group_path_count 20 -format end > $report_dir/placed_paths.txt
-report_failing_paths -format tsv -max_count 200 -file $report_dir/placed_failing.tsv
+flow_report_failing $report_dir/placed_failing.tsv
 
 # Count the spine wires past the notch
 # Nets that cross the notch's west edge below it, with a pin on each side, must run east through the

@@ -19,7 +19,7 @@ if {$antennas > 0} {
 write_db $block_dir/5_2_route.odb
 
 # Time on extracted wires
-extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
+flow_extract $kit_dir/rcx_patterns.rules
 report_clock_trees 5_2_route
 report_stage 5_2_route
 report_stage_corners 5_2_route

@@ -44,7 +44,7 @@ proc xbar_read_netlist {netlist} {
 # placement and the tree's repairs buffered them too lightly.
 proc xbar_set_wires {} {
     flow_set_wires
-    set_extraction_rules_file $::kit_dir/rcx_patterns.rules
+    flow_estimate_by_rules $::kit_dir/rcx_patterns.rules
 }
 
 # Open a saved stage with one scene a corner, the first for setup
