@@ -80,3 +80,40 @@ scan-flush: $(VAULT_PAIR_BUILD)/6_final.def
 scan-flush-catch: $(VAULT_PAIR_BUILD)/6_final.def
 	PLATFORM_DIR=$(PLATFORM_DIR) SCAN_CUT=1 scripts/expect_failure.sh "do not shift" \
 		scripts/scan_flush.sh vault_pair
+
+.PHONY: flat-timing flat-timing-catch flat-parasitics
+
+# Flat timing: the top's and the partition's final netlists linked, each copy with its own
+# parasitics, in both modes at SS, TT and FF. The top is taken from its newest stage and its
+# wires are estimated until it is routed. FLAT_TOP and FLAT_PAIR may name sign-off's folders.
+FLAT_TOP_LAYOUT ?= $(firstword $(shell ls -t $(wildcard $(XBAR_BUILD)/6_final.def $(XBAR_BUILD)/5_2_route.odb \
+	$(XBAR_BUILD)/5_1_grt.odb $(XBAR_BUILD)/4_cts.odb) 2>/dev/null))
+FLAT_PAIR_SIGNOFF ?= $(wildcard build/signoff/vault_pair)
+FLAT_TOP_SIGNOFF ?= $(wildcard build/signoff/xbar)
+FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=4 FLAT_PAIR_SIGNOFF=$(FLAT_PAIR_SIGNOFF) \
+	FLAT_TOP_SIGNOFF=$(FLAT_TOP_SIGNOFF)
+
+# The layouts are no prerequisites, so that flat timing never starts a level's flow
+flat-parasitics:
+	@mkdir -p build/flat/logs
+	$(FLAT_ENV) FLAT_LEVEL=vault_pair FLAT_LAYOUT=$(VAULT_PAIR_BUILD)/6_final.def $(LAYOUT_CHECK) \
+		scripts/flat_parasitics.tcl > build/flat/logs/parasitics_vault_pair.log 2>&1 \
+		|| { tail -5 build/flat/logs/parasitics_vault_pair.log; exit 1; }
+	@cat build/flat/vault_pair/source.txt
+	$(FLAT_ENV) FLOW_OUT=$(XBAR_BUILD) FLAT_LEVEL=xbar FLAT_LAYOUT=$(FLAT_TOP_LAYOUT) FLAT_PAIR_LEF=$(XBAR_PAIR_LEF) \
+		$(if $(filter %.odb,$(FLAT_TOP_LAYOUT)),$(LAYOUT),$(LAYOUT_CHECK)) scripts/flat_parasitics.tcl \
+		> build/flat/logs/parasitics_xbar.log 2>&1 || { tail -5 build/flat/logs/parasitics_xbar.log; exit 1; }
+	@cat build/flat/xbar/source.txt
+
+flat-timing: flat-parasitics
+	$(FLAT_ENV) scripts/flat_timing.sh
+
+# Flat timing must fail on a partition without parasitics and on shift constraints with a cut period
+flat-timing-catch: flat-parasitics
+	@rm -rf build/flat/cases && mkdir -p build/flat/cases/no_spef/layout
+	ln -s $(abspath build/flat/vault_pair/layout/final.v) build/flat/cases/no_spef/layout/final.v
+	$(FLAT_ENV) FLAT_PAIR=build/flat/cases/no_spef FLAT_MODES=func FLAT_CORNERS=SS FLAT_OUT_DIR=build/flat/cases/out \
+		scripts/expect_failure.sh "FAIL: missing build/flat/cases/no_spef/parasitics/SS.spef" scripts/flat_timing.sh
+	sed 's/^set shift_period .*/set shift_period 400/' constraints/xbar_shift.sdc > build/flat/cases/xbar_shift_cut.sdc
+	$(FLAT_ENV) FLAT_SDC_SHIFT=build/flat/cases/xbar_shift_cut.sdc FLAT_MODES=shift FLAT_CORNERS=FF \
+		FLAT_OUT_DIR=build/flat/cases/out scripts/expect_failure.sh "shift *FF *setup .*FAIL" scripts/flat_timing.sh
