@@ -28,3 +28,12 @@ vault_pair_6,vault_pair,5_1_grt,-3.4,0.0,5.0,0,,2947
 vault_pair_6,vault_pair,5_2_route,1.5,0.0,1.0,0,0,2947
 vault_pair_6,vault_pair,5_3_eco,3.3,0.0,6.1,0,0,2972
 vault_pair_6,vault_pair,6_final,3.3,0.0,6.0,0,0,2972
+xbar_1,xbar,3_place,-35.3,-95.0,,566,,7374
+xbar_2,xbar,3_place,-217.9,-49649.7,,,,9002
+xbar_2,xbar,4_cts,3.8,0.0,5.3,,,9216
+xbar_2,xbar,5_1_grt,-302.1,-67587.0,-0.9,0,,9216
+xbar_2,xbar,5_2_route,-219.8,-66121.7,-4.8,0,7206,9216
+xbar_2,xbar,5_3_eco,-220.9,-69082.7,-4.8,0,6484,9216
+xbar_2,xbar,6_final,-220.9,-68299.6,-4.8,0,6484,9216
+xbar_u51,xbar,5_1_grt,-25.0,-87.9,6.1,0,,9830
+xbar_u51,xbar,5_2_route,,,,0,178244,9830

@@ -1,0 +1,77 @@
+xbar: detailed route, repair and final layout
+=============================================
+
+The route stage routes the kept global routing on the tracks (six threads, about 1.5 minutes),
+checks antennas, and times the layout on extracted wires. The repair stage then repairs setup
+and hold on extracted wires and reroutes what it changed, the final stage fills the rows and
+writes the DEF and netlist, and KLayout merges the cells' and the partition's GDS into the top's
+(the buffer macros stay empty cells). ``make xbar`` runs them with the checks.
+
+The router did not close. The first detailed route, on a global routing whose repairs had
+reached -27.8 ps, left 95,975 violations after nine rounds; 81,000 of them stood within 16 um
+above the partition row:
+
+.. code-block:: text
+
+   [WARNING DRT-9910] 95975 violations are left after 9 rounds; this layout does not close.
+   [INFO DRT-9984] Why: the count falls too little from its peak (74668 to 102274 in 12 passes).
+
+The last one, on the kept first global routing, stopped after one round with 7,206, since it
+judged that violations at pins, obstructions and supply wires do not move. The repair stage's
+rounds left 6,484, all but 317 in two places: the band over the partition row (3,011), where the
+spine drops into the partitions, and the buffer macros' columns (3,156), where the macros' M4
+pins face 11 um channels under M5 supply straps 1.08 um apart. 1,496 of them touch a supply
+wire. Antennas: none by the technology LEF's rules.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 6484.
+   [INFO RCX-0970] The rounds end short of the target (setup, hold, limits), since round 4 was undone.
+   6_final corners:
+   SS   setup wns   -220.9 tns       0.0  hold wns     10.5 tns       0.0
+   FF   setup wns    151.2 tns       0.0  hold wns     -4.8 tns       0.0
+
+(The per-corner table's total is not filled by its report; the slow corner's total from
+``report_tns`` is -68,300 ps.)
+
+=======================================  ===================  ===================  ===================
+figure                                   global route (kept)  detailed route       final (after repair)
+=======================================  ===================  ===================  ===================
+setup WNS / TNS, SS                      -302.1 / -67,587 ps  -219.8 / -66,122 ps  -220.9 / -68,300 ps
+setup WNS, FF                            +91.5 ps             +152.2 ps            +151.2 ps
+hold WNS, SS / FF                        +17.6 / -0.9 ps      +11.1 / -4.8 ps      +10.5 / -4.8 ps
+overflow                                 0                    n/a                  n/a
+router violations                        n/a                  7,206                6,484
+hold buffers (share of cell area)                                                  1,572 (1.08%)
+SLVT share of cells                                                                24.9%
+cells and taps (um2)                     9,216                9,216                9,216
+slew and load violations                                                           135 lines
+=======================================  ===================  ===================  ===================
+
+The failing setup paths are the spine's wires into the partitions (``u_pair0`` and ``u_pair7``
+``spine_data`` at about -220 ps), as at global route.
+
+Checks on the final layout
+--------------------------
+
+.. code-block:: text
+
+   pass: CCLK SS skew 84.3 ps (limit 120), insertion 366.9 to 451.3 ps (limit 650), 4152 top pins, 8 partition pins
+   pass: VCLK7 SS skew 26.9 ps (limit 60), insertion 171.0 to 198.0 ps (limit 380), 264 top pins, 1 partition pins
+   pass: CCLK FF skew 49.9 ps (limit 120), insertion 241.1 to 290.9 ps (limit 650), 4152 top pins, 8 partition pins
+   pass: hold buffers 1.08% of cell area (1572 cells, 96.7 of 8960.8 um2), under 7%
+   pass: SLVT 24.87% of cells (14865 of 59780), at most 35%
+   xbar scan: 8 passed, 0 failed        (scripts/scan_flush.sh xbar on build/xbar/6_final.v)
+
+The ring clock read 33.1 ps of skew and 392.6 ps of insertion at SS, over the 380 ps that the
+check first applied; the specification sets it no limit, so the check now holds it to the core
+clock's.
+
+Not run or unchecked
+--------------------
+
+Sign-off's timing, electrical, routing and DRC groups were not run on the top, since the router
+did not close. The shift mode was not timed, and no hold was repaired in it. The final layout
+holds 6,484 router violations and misses setup at SS by 221 ps, so it is no hand-off layout. The
+38 violations between the notch's test pins and the notch's routing blockage (0.2 um off its
+edges) were not mended. IR drop was not analysed.
