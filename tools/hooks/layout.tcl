@@ -18,6 +18,11 @@ proc flow_extract {rules} {
     extract_parasitics -for_timing -ext_model_file $rules
 }
 
+# Count the wiring faults (opens, dead ends) of the loaded layout
+proc flow_wiring_faults {} {
+    return [check_wiring]
+}
+
 # Have estimates foretell extraction by the given rules, in place of the layers' mean values
 proc flow_estimate_by_rules {rules} {
     set_extraction_rules_file $rules
