@@ -26,6 +26,9 @@ source constraints/vault_pair_ports.sdc
 # vrst_n is the raw vault reset and enters a two-flop synchronizer on VCLK. Bound its wire
 # to one vault period.
 set_max_delay 800 -from [get_ports vrst_n]
+# Give vrst_n a clock as well, so that its synchronizer's first stage is a timed endpoint;
+# the bound above still sets its arrival
+set_input_delay 0 -clock VCLK [get_ports vrst_n]
 # Drop hold on the raw vault reset, which the synchronizer makes safe
 set_false_path -hold -from [get_ports vrst_n]
 

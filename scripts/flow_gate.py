@@ -206,9 +206,9 @@ class Gate:
         key = self.key(self.last, "unrouted")
         sources = [self.report(self.last, "checks.txt"), self.log(self.last)]
         text = "".join(self.text(path) or "" for path in sources)
-        faults = re.findall(r"check_wiring: (\d+) faults?", text)
+        faults = re.findall(r"wiring faults: (\d+)", text)
         if not faults:
-            self.missing(key, sources[0], "check_wiring of the last stage")
+            self.missing(key, sources[0], "the wiring check of the last stage")
             return
         self.add(key, int(faults[-1]), int(faults[-1]) == 0, sources[0])
 

@@ -52,3 +52,20 @@ proc report_stage_corners {stage} {
     close $file
     puts "$stage corners:\n[join $lines \n]"
 }
+
+# Write the stage's sign-off prerequisites: unconstrained endpoints, supply nets in one piece
+# and, once routed, the wiring faults
+proc report_stage_checks {stage {routed 0}} {
+    set file $::report_dir/${stage}_checks.txt
+    sta::redirect_file_begin $file
+    check_setup -verbose
+    sta::redirect_file_end
+    foreach net {VDD VSS} {
+        check_power_grid -net $net
+    }
+    set out [open $file a]
+    if {$routed} {
+        puts $out "wiring faults: [flow_wiring_faults]"
+    }
+    close $out
+}
