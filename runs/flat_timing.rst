@@ -28,8 +28,8 @@ vault_pair sign-off's ``layout/final.v`` and ``parasitics/``   sign-off ``report
 The top's final layout still holds about 6,700 router violations after its repair stage, so
 its parasitics are those of a layout that is not clean. Extraction by the layout tool refuses
 such a layout, and the run then falls back to global-route estimates. The first runs of the
-day used the top's global-routed and first routed databases with those estimates, and read up
-to 80 ps worse on the spine than the extracted layout does.
+day used the top's global-routed and first routed databases with those estimates, and read about
+70 ps worse on the spine (-299.0 ps) than the extracted layout does.
 
 Command::
 
@@ -73,11 +73,11 @@ partition's pin::
    u_pair0/u_port1.u_write.u_select.data[206]$_DFF_P_/D
    slack -227.9 flat, -220.9 at the top against the view
 
-The top delivers the beat about 270 ps after the partition's spine budget (0.65 of the core
-period after the mean arrival), so both levels fail here, and the 7 ps between them are the
-view's arcs against the gates: the slow slew at the pin reaches the partition's first cell, a
-weak hold buffer, whose delay the view took with a clean edge. The fix belongs to the top's
-spine repeaters.
+The top's own report already misses by 220.9 ps at the partition's pin, so both levels fail
+here. The 7 ps between them come from the view's arcs against the gates (the first cell behind
+the pin is a weak hold buffer, HB1xp67, whose delay follows the slow slew that the spine's long
+wire gives it) and from the two extractions of the top, which this run does not separate. The
+fix belongs to the top's spine repeaters.
 
 Ring input hold (func, every corner). ``ring_in_data[37]`` to ``u_ring_node.word[37]`` misses
 hold by 1.8 to 13.5 ps flat where the top alone reads +10.5 at SS and -4.8 at FF. The input
@@ -89,14 +89,15 @@ the top's registers alone, or a hold buffer on the ring inputs, would clear it.
 
 Shift hold inside the partitions. A partition's own shift timing puts SCLK on ``cclk`` and
 ``vclk`` at the same time, but at the top SCLK reaches the partitions' vault trees through the
-south clock muxes 260 ps after their core trees (SCLK arrives between 522 and 779 ps at SS).
+south clock muxes about 250 ps after their core trees (565.6 against 816.4 ps at SS on the
+worst path).
 The vault side's synchronizers then capture core-side pointers and handshake bits 62 to 166 ps
 too early, which no level sees alone. This is the insertion gap that the requirements name as
 a risk, here on synchronizer inputs rather than scan hops.
 
 Shift hold at the top. The raw vault resets (``vrst7_n`` into ``u_strip7``'s synchronizer,
 -233.1 ps at SS) are timed from the SCLK mean arrival, while the strip's registers sit on the
-late vault tree (831 ps). This path is the top's own and has no top sign-off figure yet.
+late vault tree (829.3 ps). This path is the top's own and has no top sign-off figure yet.
 
 Functional setup at the top's endpoints reads -26.3 ps flat at SS on a link receive CRC path,
 within the top's own worst figure. The partitions' own paths keep their own slack flat (19.9
@@ -115,12 +116,12 @@ CCLK   SS      4,152 / 16,488         76.8       452.8       120/650
 CCLK   FF      4,152 / 16,488         45.1       296.4       120/650
 LCLK   SS      1,161 each / none      21.7       215.2       60/380
 VCLK   SS      264 / 560 each         22.8       197.0       60/380
-VCLK   FF      264 / 560 each         20.9       124.7       60/380
+VCLK   FF      264 / 560 each         21.4       124.7       60/380
 RCLK   SS      206 / 1,168            31.8       392.1       none
 SCLK   SS      11,114 / 22,136        273.3      783.7       none
 =====  ======  =====================  =========  ==========  ======
 
-LCLK and VCLK give the worst of their four and eight clocks. Every functional clock meets its
+LCLK and VCLK give the worst skew and the worst insertion of their four and eight clocks. Every functional clock meets its
 target at every corner. The partitions' CCLK registers stand 11 to 16 ps after the top's.
 
 Catch cases
