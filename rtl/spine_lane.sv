@@ -1,4 +1,4 @@
-// Spine middle register of one lane
+// Spine east register of one lane
 
 module spine_lane
   import xbar_pkg::*;
@@ -12,7 +12,7 @@ module spine_lane
   input  logic                 in_tail,
   input  logic                 in_full,
   input  logic                 in_error,
-  input  logic [PORTS-1:0]     in_dest,
+  input  logic [PORTS/2-1:0]  in_dest,
   input  logic                 in_active,
 
   output logic [BEAT_BITS-1:0] out_data,
@@ -20,7 +20,7 @@ module spine_lane
   output logic                 out_tail,
   output logic                 out_full,
   output logic                 out_error,
-  output logic [PORTS-1:0]     out_dest
+  output logic [PORTS/2-1:0]  out_dest
 );
 
   logic data_clk;
