@@ -226,6 +226,17 @@ runs (see :ref:`spec-verification`).
        ``rrst_n``.
      - ``test=first_access``
      - open
+   * - 27
+     - With one middle bank for all eight partitions, 2,200 spine wires run both ways west of the
+       bank, east to it and back to ``u_pair0`` to ``u_pair3``. The top's first global routes
+       overflowed over the partition row, the router detoured spine nets up to seven times their
+       span, and detailed routing left 3,011 violations there.
+     - high
+     - The launch registers feed the western four partitions, one east bank the eastern four, so
+       the spine crosses the band once. A partition's own four lanes still arrive alike.
+     - top global and detailed route (``runs/xbar_route.rst``), ``test=workload``,
+       ``test=contention``
+     - open
 
 Checks that found no fault
 --------------------------
