@@ -37,3 +37,8 @@ xbar_2,xbar,5_3_eco,-220.9,-69082.7,-4.8,0,6484,9216
 xbar_2,xbar,6_final,-220.9,-68299.6,-4.8,0,6484,9216
 xbar_u51,xbar,5_1_grt,-25.0,-87.9,6.1,0,,9830
 xbar_u51,xbar,5_2_route,,,,0,178244,9830
+xbar_try,xbar,5_1_grt,-7.3,-7.3,5.8,0,,9985
+xbar_try,xbar,5_2_route,-15.6,-28.0,5.0,0,95309,9985
+xbar_3,xbar,3_place,-30.2,-97.8,,,,
+xbar_3,xbar,5_1_grt,20.8,0.0,5.9,0,,
+xbar_3,xbar,5_2_route,,,,0,5846,

@@ -5,7 +5,8 @@ The route stage routes the kept global routing on the tracks (six threads, about
 checks antennas, and times the layout on extracted wires. The repair stage then repairs setup
 and hold on extracted wires and reroutes what it changed, the final stage fills the rows and
 writes the DEF and netlist, and KLayout merges the cells' and the partition's GDS into the top's
-(the buffer macros stay empty cells). ``make xbar`` runs them with the checks.
+(the buffer macros stay empty cells). ``make xbar`` runs them with the checks; a clean rebuild from the floorplan gave the same
+layout, figure for figure.
 
 The router did not close. The first detailed route, on a global routing whose repairs had
 reached -27.8 ps, left 95,975 violations after nine rounds; 81,000 of them stood within 16 um
@@ -51,6 +52,31 @@ slew and load violations                                                        
 The failing setup paths are the spine's wires into the partitions (``u_pair0`` and ``u_pair7``
 ``spine_data`` at about -220 ps), as at global route.
 
+Two more runs
+-------------
+
+The buffer macros' violations all stand at the west edges of the upright (R0) macros
+(x = 30.24, 58.32, 86.4 and 114.48 um), none at the mirrored ones' east edges. A macro pin is a
+24 nm square at the edge, and an M5 track runs through every upright macro's pins but between
+the mirrored ones'. A run with the upright macros 24 nm further east (``build/xbar_try``, the same
+scripts otherwise) left 287 violations there in place of 3,156. That run's repairs on the global
+routes reached -7.3 ps at SS (-15.6 ps, TNS -28 ps, on the detailed routes), but its detailed route left 95,309 violations, 83,747 of them in
+the band over the partition row, as the first detailed route on a repaired routing did. The
+repair rounds' resized cells and hold buffers crowd the band further, and the unrepaired first
+routing routes with a tenth of the violations:
+
+===========================================  =====================  =====================
+figure                                       first routing kept     repaired routing kept
+===========================================  =====================  =====================
+setup WNS at global route, SS                -302.1 ps              -7.3 ps
+router violations                            7,206                  95,309
+  in the band over the partition row         3,011 (after repair)   83,747
+  at the buffer macros' pins                 3,156 (after repair)   287 (macros moved)
+===========================================  =====================  =====================
+
+The macro offset is not in the committed floorplan, because with it the flow keeps the repaired
+routing and its final layout would be the worse one; it belongs with the spine's own plan.
+
 Checks on the final layout
 --------------------------
 
@@ -75,3 +101,13 @@ did not close. The shift mode was not timed, and no hold was repaired in it. The
 holds 6,484 router violations and misses setup at SS by 221 ps, so it is no hand-off layout. The
 38 violations between the notch's test pins and the notch's routing blockage (0.2 um off its
 edges) were not mended. IR drop was not analysed.
+
+Split spine feed
+----------------
+
+At the end of this work the RTL came to feed the four western partitions from the lane launch
+registers and keep the middle bank for the eastern four. A rebuild of the committed scripts on
+it (``make xbar-clock-check-catch`` started it, as the keys changed) placed at -30.2 ps (TNS
+-98 ps), kept a repaired global routing at +20.8 ps at SS without overflow, and its detailed route
+left 5,846 violations after 15 rounds, against 7,206 on the old RTL. Its repair, final and GDS
+stages were still running when this record was written, so their figures are not given here.
