@@ -41,4 +41,4 @@ xbar_try,xbar,5_1_grt,-7.3,-7.3,5.8,0,,9985
 xbar_try,xbar,5_2_route,-15.6,-28.0,5.0,0,95309,9985
 xbar_3,xbar,3_place,-30.2,-97.8,,,,
 xbar_3,xbar,5_1_grt,20.8,0.0,5.9,0,,
-xbar_3,xbar,5_2_route,,,,0,5846,
+xbar_3,xbar,5_2_route,22.6,0.0,3.5,0,5846,

@@ -109,5 +109,8 @@ At the end of this work the RTL came to feed the four western partitions from th
 registers and keep the middle bank for the eastern four. A rebuild of the committed scripts on
 it (``make xbar-clock-check-catch`` started it, as the keys changed) placed at -30.2 ps (TNS
 -98 ps), kept a repaired global routing at +20.8 ps at SS without overflow, and its detailed route
-left 5,846 violations after 15 rounds, against 7,206 on the old RTL. Its repair, final and GDS
+left 5,846 violations after 15 rounds, against 7,206 on the old RTL, and met setup and hold on the
+extracted detailed routes (SS setup +22.6 ps, hold +19.4 ps; FF setup +166.7 ps, hold +3.5 ps).
+With the upright macros moved off the M5 tracks, about 2,900 of those violations at the macros
+should go as well; that run was not made. Its repair, final and GDS
 stages were still running when this record was written, so their figures are not given here.
