@@ -5,7 +5,8 @@ patience = 3
 
 [files]
 synth = "build/xbar/synth.v"
-def = "build/xbar/placed.def"
+def = "build/xbar/6_final.def"
+gds = "build/xbar/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -46,3 +47,55 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+# Scan outputs: half the core period in functional mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.3545]
+output_ns = [0.0, 0.3545]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the next; they are transparent only in shift"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link*.u_receive.visible_gray", "u_link*.u_read.freed_gray"]
+reason = "Gray-coded pointers of the input buffers, stepping by one, bounded at the core period"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link*.u_link_handshake.ready", "u_link*.u_link_handshake.run", "u_link*.u_core_handshake.ready", "u_link*.u_core_handshake.run"]
+reason = "the input buffers' reset handshake flags, levels held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.counter_req", "u_link*.u_receive.u_packet_counter.ack", "u_link*.u_receive.u_error_counter.ack"]
+reason = "four-phase request and acknowledge of the ring's counter reads"
+
+[[crossing]]
+scheme = "reset"
+from = ["crst_n", "rrst_n", "lrst*_n", "vrst*_n"]
+reason = "raw reset pins into their synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link*.u_receive.u_packet_counter.data", "u_link*.u_receive.u_error_counter.data"]
+to = ["u_ring_node.held"]
+reason = "counter snapshots, held until the acknowledge has been synchronized into the ring's clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.counter_write"]
+to = ["u_link*.u_receive.u_packet_counter.count", "u_link*.u_receive.u_error_counter.count"]
+reason = "the clear flag of a ring write, held with the request and used once the request is synchronized"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["u_*"]
+to = ["scan_out"]
+reason = "the scan outputs carry the last flop of each chain and are read only in shift, where every flop runs on SCLK"
