@@ -27,6 +27,7 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 [[macro]]
 name = "vault_pair"
 lef = "build/vault_pair/vault_pair.lef"
+gds = "build/vault_pair/6_final.gds"
 lib = { slow = "build/vault_pair/vault_pair_SS.lib", typical = "build/vault_pair/vault_pair_TT.lib", fast = "build/vault_pair/vault_pair_FF.lib" }
 
 [[inserted]]
