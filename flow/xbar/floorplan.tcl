@@ -194,6 +194,38 @@ foreach entry $sorted {
 puts [format "buffer macros: columns from x %.3f, rows at y %.3f and %.3f" \
     [expr {$core_margin + $link_margin}] $lower_bottom $upper_bottom]
 
+# Move the buffer macros' pins off the M5 tracks
+# The macro's M4 pins are 24 nm squares at its pin edge, and the column pitch puts every upright
+# macro's pins under an M5 track, which the router then cannot take down onto the pin without
+# shorting or crowding the next one (3,156 violations at those edges). A macro whose pins a track
+# crosses moves east until their centres fall midway between two tracks.
+set m5_tracks [[$block findTrackGrid [$tech findLayer M5]] getGridX]
+set m5_origin [lindex $m5_tracks 0]
+set m5_pitch [expr {[lindex $m5_tracks 1] - $m5_origin}]
+foreach inst $buffers {
+    set spans {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        set box [$iterm getBBox]
+        lappend spans [list [$box xMin] [$box xMax]]
+    }
+    set spans [lsort -unique $spans]
+    if {[llength $spans] != 1} {
+        error "[$inst getName]: pins at [llength $spans] x spans, expected one edge"
+    }
+    lassign [lindex $spans 0] pin_left pin_right
+    set first [expr {int(ceil(double($pin_left - $m5_origin) / $m5_pitch))}]
+    if {$m5_origin + $first * $m5_pitch > $pin_right} continue
+    set centre [expr {($pin_left + $pin_right) / 2}]
+    set shift [expr {($m5_origin + $m5_pitch / 2 - $centre) % $m5_pitch}]
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + $shift}] $y
+    $inst setPlacementStatus FIRM
+    puts [format "buffer macro %s: %.3f um east, off the M5 track at x %.3f um" [$inst getName] \
+        [expr {double($shift) / $micron}] [expr {double($m5_origin + $first * $m5_pitch) / $micron}]]
+}
+
 # Hold each link's read control beside its header macro
 # The read side's pointers and requests stand in the rows that the header macro's pins face, over
 # the height of the link's macros. Its read data and lane registers are left free: they follow the
