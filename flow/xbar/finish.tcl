@@ -25,3 +25,4 @@ flow_extract $kit_dir/rcx_patterns.rules
 report_clock_trees 6_final
 report_stage 6_final
 report_stage_corners 6_final
+report_stage_checks 6_final 1
