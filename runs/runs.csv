@@ -42,3 +42,8 @@ xbar_try,xbar,5_2_route,-15.6,-28.0,5.0,0,95309,9985
 xbar_3,xbar,3_place,-30.2,-97.8,,,,
 xbar_3,xbar,5_1_grt,20.8,0.0,5.9,0,,
 xbar_3,xbar,5_2_route,22.6,0.0,3.5,0,5846,
+xbar_4,xbar,3_place,-35.2,-821.1,,,,
+xbar_4,xbar,5_1_grt,38.9,0.0,5.2,0,,
+xbar_4,xbar,5_2_route,18.4,0.0,5.1,0,20665,
+xbar_4,xbar,5_3_eco,18.4,0.0,5.1,0,20665,
+xbar_4,xbar,6_final,18.4,0.0,5.1,0,20665,

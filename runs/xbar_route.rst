@@ -114,3 +114,63 @@ extracted detailed routes (SS setup +22.6 ps, hold +19.4 ps; FF setup +166.7 ps,
 With the upright macros moved off the M5 tracks, about 2,900 of those violations at the macros
 should go as well; that run was not made. Its repair, final and GDS
 stages were still running when this record was written, so their figures are not given here.
+
+Buffer macros off the M5 tracks (run xbar_4)
+--------------------------------------------
+
+The floorplan now moves every buffer macro whose M4 pins an M5 track crosses, east until the
+pins' centres stand midway between two tracks. The offset comes from the M5 track grid and the
+macro's pin shapes, so it follows a change of pitch or macro. It moved the eight upright macros
+24 nm. ``make xbar`` (eight threads) then ran from the floorplan on the split spine feed, as
+``build/xbar`` (the previous run's reports are kept in ``build/xbar_3_saved``).
+
+Global route kept its first repair round at +38.9 ps (SS) without overflow on any gcell edge,
+but it warned that 7% of the die asks for more than detailed routing can fill, up to 142% near
+(107.2, 141.4) um, against 6% and 139% in the run before. The detailed route rested after six
+rounds with 20,665 violations, so the repair stage repaired nothing:
+
+.. code-block:: text
+
+   [WARNING DRT-9910] 20665 violations are left after 6 rounds; this layout does not close.
+   [WARNING RCX-0943] The route is far from closing, so nothing is repaired on it.
+
+``scripts/xbar_route_areas.py`` sorts the violations by area (buffer-macro pin edges within 1 um
+of the pin edge, the band 16 um over the partition row):
+
+===================================  =================  =================
+figure                               xbar_3 (before)    xbar_4 (after)
+===================================  =================  =================
+setup WNS at global route, SS        +20.8 ps           +38.9 ps
+setup WNS, SS / FF (final)           +22.6 / +166.7 ps  +18.4 / +157.3 ps
+hold WNS, SS / FF (final)            +19.4 / +3.5 ps    +19.3 / +5.1 ps
+global-route overflow                0                  0
+router violations                    5,846              20,665
+  at the buffer macros' pin edges    2,258              51
+  in the band over the partition row 3,514              20,082
+  elsewhere                          74                 532
+hold buffers (share of cell area)    not run            3,244 (2.14%)
+SLVT share of cells                  not run            24.20%
+wiring faults (final)                not run            52
+===================================  =================  =================
+
+(The xbar_3 timing is on the detailed routes; its repair was not finished. The xbar_4 figures
+at route, repair and final are the same, since nothing was repaired.)
+
+The macro fix holds: the pin-edge violations fell from 2,258 to 51. The band over the partition
+row got worse, and it now decides the route. Its violations sit on the horizontal layers (M4
+8,027, M2 5,046, M6 2,900) and are mostly end-of-line keep-out, shorts and end-of-line spacing.
+Most stand 2 to 16 um above the row, not at the partition pins (590 on M4 within the 0.5 um pin
+band). They gather above partitions 1 (8,225) and 2 (5,021), the two partitions under the buffer
+macro columns, where the western lanes drop from the launch registers into the partitions' north
+M3 and M5 pins and cross the horizontal traffic to the eastern partitions. The M2 share shows
+that the cells placed in the band (lane registers and repeaters) lose their pin access as well.
+The next step is to give that band room: rows kept free or a placement blockage 16 um over
+partitions 1 and 2, and the eastern feed's horizontal runs kept on M6 and M7 above it.
+
+Checks on this run: the floorplan and placement checks, the clock check at SS and FF, the
+hold-buffer and SLVT shares passed, and the GDS was written. The final stage now writes
+``6_final_checks.txt`` for the flow gate: 22 unconstrained endpoints (the first stages of the
+reset synchronizers and the partitions' raw vault resets, fed by 15 reset and scan-clock inputs
+without input delay) and 52 wiring faults. Not run: the flow gate, sign-off, the scan flush, the
+shift mode. The layout is no hand-off layout. The picture ``doc/img/xbar_route.png`` is of this
+run's final layout.
