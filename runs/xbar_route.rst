@@ -171,6 +171,7 @@ Checks on this run: the floorplan and placement checks, the clock check at SS an
 hold-buffer and SLVT shares passed, and the GDS was written. The final stage now writes
 ``6_final_checks.txt`` for the flow gate: 22 unconstrained endpoints (the first stages of the
 reset synchronizers and the partitions' raw vault resets, fed by 15 reset and scan-clock inputs
-without input delay) and 52 wiring faults. Not run: the flow gate, sign-off, the scan flush, the
-shift mode. The layout is no hand-off layout. The picture ``doc/img/xbar_route.png`` is of this
-run's final layout.
+without input delay) and 52 wiring faults. The flow gate (``scripts/flow_gate.py xbar``) fails on
+these two and on the 20,665 router violations, and passes setup, hold, overflow, supplies and
+macros. Not run: sign-off, the scan flush, the shift mode. The layout is no hand-off layout. The picture ``doc/img/xbar_route.png`` is of this
+run's final layout (xbar_4), scaled to 1,000 pixels wide.
