@@ -1,7 +1,7 @@
 vault_pair: whole sign-off
 ==========================
 
-Run ``signoff run signoff/vault_pair.toml -j 4 --record`` on commit cc04104, after ``make
+Run ``signoff run signoff/vault_pair.toml -j 4 --record`` on commit b1349ec, after ``make
 vault_pair`` rebuilt the partition from that commit's RTL and constraints. Verdict:
 
 .. code-block:: text
