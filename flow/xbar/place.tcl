@@ -34,6 +34,7 @@ write_def $block_dir/placed.def
 # Report timing by clock
 estimate_parasitics -placement
 report_stage 3_place
+report_stage_checks 3_place
 set paths [open $report_dir/placed_timing.txt w]
 foreach clock [all_clocks] {
     set name [get_name $clock]
