@@ -24,9 +24,16 @@ set vault_outside [at_mean_arrival $vault_clock]
 set ring_outside [at_mean_arrival $ring_clock]
 
 # Spine lanes
-set spine [get_ports {spine_data[*] spine_head[*] spine_tail[*] spine_full[*] spine_error[*] spine_dest[*]}]
+set spine [get_ports {spine_data[*] spine_head[*] spine_tail[*] spine_full[*] spine_error[*]}]
 set_input_delay {*}$core_outside -max [expr {0.65 * $core_period}] $spine
 set_input_delay {*}$core_outside -min 0 $spine
+
+# Spine destinations
+# A lane's destination bits enable the clock gate of its select registers, which stands at the
+# root of the core tree, about 130 ps ahead of the registers, so the top keeps 60% here.
+set spine_dest [get_ports {spine_dest[*]}]
+set_input_delay {*}$core_outside -max [expr {0.60 * $core_period}] $spine_dest
+set_input_delay {*}$core_outside -min 0 $spine_dest
 
 # Queue returns and core reset
 # Both sides register these at the pin, so the top keeps three quarters of the period.

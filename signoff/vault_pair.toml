@@ -41,8 +41,38 @@ output_ns = [0.0, 5.0]
 
 # Port budgets of the partition, shares of its clocks that the top leaves it
 [[timing.port]]
-name = "spine_*"
+name = "spine_data*"
 input_ns = [0.0, 0.4608]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "spine_head*"
+input_ns = [0.0, 0.4608]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "spine_tail*"
+input_ns = [0.0, 0.4608]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "spine_full*"
+input_ns = [0.0, 0.4608]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "spine_error*"
+input_ns = [0.0, 0.4608]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "spine_dest*"
+input_ns = [0.0, 0.4254]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
