@@ -89,19 +89,24 @@ if {[llength $lockups]} {
 
 # Bound the reset pins
 # Each reset pin is asynchronous and enters a two-stage synchronizer in its own domain, so it keeps only a
-# bound of that domain's period and no hold check.
+# bound of that domain's period and no hold check. The zero input delay on the domain's clock makes
+# the synchronizer's first stage a timed endpoint.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports crst_n]
+set_input_delay 0 -clock CCLK [get_ports crst_n]
 set_false_path -hold -from [get_ports crst_n]
 set_max_delay $ring_period -ignore_clock_latency -from [get_ports rrst_n]
+set_input_delay 0 -clock RCLK [get_ports rrst_n]
 set_false_path -hold -from [get_ports rrst_n]
 for {set link 0} {$link < 4} {incr link} {
     # Link reset, synchronized on its link clock
     set_max_delay $link_period -ignore_clock_latency -from [get_ports lrst${link}_n]
+    set_input_delay 0 -clock LCLK$link [get_ports lrst${link}_n]
     set_false_path -hold -from [get_ports lrst${link}_n]
 }
 for {set pair 0} {$pair < 8} {incr pair} {
     # Vault reset, synchronized on its vault clock in the south strip and in the partition
     set_max_delay $vault_period -ignore_clock_latency -from [get_ports vrst${pair}_n]
+    set_input_delay 0 -clock VCLK$pair [get_ports vrst${pair}_n]
     set_false_path -hold -from [get_ports vrst${pair}_n]
 }
 
