@@ -27,3 +27,8 @@ proc flow_wiring_faults {} {
 proc flow_estimate_by_rules {rules} {
     set_extraction_rules_file $rules
 }
+
+# Foretell detailed routing on the placed layout and write its crowded places
+proc flow_check_routability {file} {
+    return [check_routability -report_file $file]
+}
