@@ -9,7 +9,11 @@ set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
 # Place once to learn where the flops stand
-global_placement -density 0.62 -random_seed 1
+# The top's cells fill about 15% of the free rows. A target density of 0.62 packed them beside
+# the partitions' north pins, where the global routes then asked for up to 142% of what the
+# router could fill; at 0.45 no area asks for over 104%.
+set density 0.45
+global_placement -density $density -random_seed 1
 
 # Stitch the chains by place
 xbar_scan_stitch [partition_liberty SS] DLLx1_ASAP7_75t_R 5.4
@@ -21,7 +25,7 @@ read_sdc $block_sdc
 buffer_ports -inputs -outputs
 
 # Place again for timing, from the start, with the chains in
-global_placement -timing_driven -density 0.62 -random_seed 1
+global_placement -timing_driven -density $density -random_seed 1
 
 # Repair slews, loads and fan-out, then legalize
 estimate_parasitics -placement
@@ -30,6 +34,9 @@ detailed_placement
 check_placement -verbose
 write_db $block_dir/3_place.odb
 write_def $block_dir/placed.def
+
+# Judge the routing ahead of the tree
+flow_check_routability $report_dir/3_place_routability.rpt
 
 # Report timing by clock
 estimate_parasitics -placement

@@ -45,6 +45,17 @@ proc xbar_read_netlist {netlist} {
 proc xbar_set_wires {} {
     flow_set_wires
     flow_estimate_by_rules $::kit_dir/rcx_patterns.rules
+    xbar_set_route_capacity
+}
+
+# Hold global routing to what detailed routing can fill
+# At full capacity the global routes packed the band over the partition row, where every
+# partition takes about 1,150 wires at its north edge, to 120% of what the router then filled,
+# and the detailed route left 20,665 violations there. M2 loses half its tracks to the cells' pins.
+proc xbar_set_route_capacity {} {
+    foreach {layer share} {M2 0.5 M3 0.3 M4 0.3 M5 0.3 M6 0.3 M7 0.2} {
+        set_global_routing_layer_adjustment $layer $share
+    }
 }
 
 # Open a saved stage with one scene a corner, the first for setup
