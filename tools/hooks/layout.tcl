@@ -2,10 +2,13 @@
 
 # Repair setup and hold on a routed layout, reroute what changed and write the router's
 # violations to a report
-proc flow_repair_routed {setup_margin hold_margin rules drc_report} {
+proc flow_repair_routed {setup_margin hold_margin rules drc_report {route_seconds 0}} {
+    set route_args [list -output_drc $drc_report]
+    if {$route_seconds > 0} {
+        lappend route_args -droute_time_limit $route_seconds
+    }
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-        -extract_args [list -ext_model_file $rules] \
-        -route_args [list -output_drc $drc_report]
+        -extract_args [list -ext_model_file $rules] -route_args $route_args
 }
 
 # Write the failing endpoints of the loaded layout as a table
@@ -31,4 +34,9 @@ proc flow_estimate_by_rules {rules} {
 # Foretell detailed routing on the placed layout and write its crowded places
 proc flow_check_routability {file} {
     return [check_routability -report_file $file]
+}
+
+# Let setup repair on global routes give long late nets wider wires and free neighbours
+proc flow_wide_late_nets {widths} {
+    set_opt_config -wide_late_nets $widths
 }
