@@ -83,7 +83,7 @@ $(XBAR_BUILD)/placed.def: $(XBAR_KEYS)/place.key
 	$(call xbar_run,3_place,$(LAYOUT) flow/xbar/place.tcl)
 
 # Clock trees and timing repair at both corners
-$(XBAR_KEYS)/clock.key: $(XBAR_BUILD)/placed.def $(XBAR_LAYOUT_INPUTS) flow/lib/clock.tcl flow/lib/tree.tcl \
+$(XBAR_KEYS)/clock.key: $(XBAR_BUILD)/placed.def $(XBAR_LAYOUT_INPUTS) flow/lib/clock.tcl flow/lib/tree.tcl flow/lib/scan.tcl \
 		flow/xbar/clock.tcl FORCE
 	$(xbar_key)
 

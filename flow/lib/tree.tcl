@@ -149,13 +149,16 @@ proc sink_delay {iterm clock target offset corner buffer most} {
     set arrival $start
     for {set count 0} {$count < $most && $arrival < $target - 5} {incr count} {
         set name "[string map {/ _} $pin]_delay_$count"
-        insert_buffer -buffer_cell $buffer -load_pins [get_pins $pin] \
+        set added [insert_buffer -buffer_cell $buffer -load_pins [get_pins $pin] \
             -location [list [expr {double($x) / $units}] [expr {double($y) / $units + 1.0}]] \
-            -buffer_name $name -net_name ${name}_net
+            -buffer_name $name -net_name ${name}_net]
         estimate_parasitics -placement
         set later [expr {[tree_arrival $pin $clock $corner] + $offset}]
         if {$later > $target + 5 && $later - $target > $target - $arrival} {
-            remove_buffers [list $name]
+            if {[catch {get_full_name $added} added_name]} {
+                set added_name [$added getName]
+            }
+            remove_buffers [list $added_name]
             estimate_parasitics -placement
             break
         }
@@ -164,4 +167,31 @@ proc sink_delay {iterm clock target offset corner buffer most} {
     puts [format "clock: %s delayed by %d buffers, its sinks at %.1f ps (were %.1f), target %.1f ps" \
         $pin $count $arrival $start $target]
     return $arrival
+}
+
+# Return the clock mux whose functional leg (A1) a clock port reaches through buffers
+proc tree_mux {port} {
+    set block [ord::get_db_block]
+    set front [list [[$block findBTerm $port] getNet]]
+    for {set depth 0} {$depth < 32 && [llength $front]} {incr depth} {
+        set next {}
+        foreach net $front {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match AO22* $master] && [[$iterm getMTerm] getName] eq "A1"} {
+                    return $inst
+                }
+                if {![regexp {^(BUF|CKBUF)} $master]} continue
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    error "clock: no clock mux behind $port"
 }

@@ -4,6 +4,7 @@ source flow/xbar/setup.tcl
 source flow/lib/clock.tcl
 source flow/lib/tree.tcl
 source flow/lib/report.tcl
+source flow/lib/scan.tcl
 xbar_open $block_dir/3_place.odb {SS FF}
 set block [ord::get_db_block]
 
@@ -69,6 +70,57 @@ foreach {clock pin} {CCLK cclk VCLK vclk RCLK rclk} {
     }
 }
 puts "clock: partitions at $corner\n[join $balanced \n]"
+
+# Balance the scan clock across the clock muxes
+# In shift every mux passes SCLK, so the registers of all fourteen trees share one clock. The
+# trees differ in depth and SCLK reaches the muxes over wires of different length, and the
+# vault trees' registers, the partitions' among them, stood about 250 ps after the core tree's,
+# which broke hold on every path from a core register to a vault register. Buffers on each
+# early mux's SCLK leg (B1) bring its registers to the latest tree's mean arrival. Functional
+# timing does not pass these legs.
+set mux_roots {cclk rclk lclk0 lclk1 lclk2 lclk3 vclk0 vclk1 vclk2 vclk3 vclk4 vclk5 vclk6 vclk7}
+create_clock -name SCLK -period 10000 [get_ports sclk]
+set_case_analysis 1 [get_ports test_mode]
+estimate_parasitics -placement
+set shift_arrivals [dict create]
+dict for {pin arrival} [dict get [::clock_arrival::sinks SCLK] $corner] {
+    set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [lindex [split [get_full_name $pin] /] end]]
+    dict lappend shift_arrivals [scan_clock_root $iterm] $arrival
+}
+for {set pair 0} {$pair < 8} {incr pair} {
+    foreach pin {cclk rclk vclk} {
+        set root [expr {$pin eq "vclk" ? "vclk$pair" : $pin}]
+        set arrival [expr {[tree_arrival u_pair$pair/$pin SCLK $corner] + [block_latency [dict get $views $corner] $pin 20]}]
+        dict lappend shift_arrivals $root $arrival
+    }
+}
+set shift_means [dict create]
+foreach root $mux_roots {
+    if {![dict exists $shift_arrivals $root]} {
+        error "clock: no SCLK registers behind the $root mux"
+    }
+    set values [dict get $shift_arrivals $root]
+    dict set shift_means $root [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+set shift_target [tcl::mathfunc::max {*}[dict values $shift_means]]
+foreach root $mux_roots {
+    set mux [tree_mux $root]
+    set leg [$mux findITerm B1]
+    set mean [dict get $shift_means $root]
+    set offset [expr {$mean - [tree_arrival "[$mux getName]/B1" SCLK $corner]}]
+    if {$mean < $shift_target - 10} {
+        set mean [sink_delay $leg SCLK $shift_target $offset $corner BUFx2_ASAP7_75t_R 40]
+    }
+    puts [format "clock: shift registers behind the %s mux at %.1f ps, latest tree at %.1f ps" $root $mean $shift_target]
+}
+unset_case_analysis [get_ports test_mode]
+delete_clock [get_clocks SCLK]
+
+# Keep the SCLK legs' buffers, which no functional path times and repair would take out
+set shift_delays [get_cells -quiet *_B1_delay_*]
+set_dont_touch $shift_delays
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $shift_delays -filter "direction == output"]]
+puts "clock: [llength $shift_delays] buffers on the muxes' SCLK legs"
 
 # Time the ports from the built tree and repair
 set ::clock_tree_built 1
