@@ -69,8 +69,8 @@ foreach {master table_file} $::env(SCAN_PARTITIONS) {
     close $partition_file
 }
 
-# Trace each chain back from its output port to its input port, through buffers, inverters
-# and lockup latches, counting flops and inversions
+# Trace each chain back from its output port to its input port, through buffers, inverters,
+# lockup latches and the partitions' scan input gates, counting flops and inversions
 set chains {}
 foreach term [$block getBTerms] {
     if {[regexp {^scan_out\[([0-9]+)\]$} [$term getName] -> chain]} {
@@ -125,6 +125,9 @@ foreach chain [lsort -integer $chains] {
         } elseif {[string match DLL* $master] || [string match DHL* $master]} {
             incr latches
             set net [input_net $inst D $chain]
+        } elseif {[string match AND2* $master] && [string match scan_gate_* [$inst getName]]} {
+            # Gate that holds a partition's scan input low outside shift
+            set net [input_net $inst A $chain]
         } elseif {[string match BUF* $master] || [string match HB* $master]} {
             set net [input_net $inst A $chain]
         } elseif {[string match INV* $master] || [string match CKINV* $master]} {

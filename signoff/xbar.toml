@@ -78,6 +78,12 @@ from = ["u_ring_node.counter_req", "u_link*.u_receive.u_packet_counter.ack", "u_
 reason = "four-phase request and acknowledge of the ring's counter reads"
 
 [[crossing]]
+scheme = "other"
+from = ["vrst*_n"]
+to = ["u_pair*.vrst_n"]
+reason = "each raw vault reset also enters its partition, which synchronizes it on its own vault clock; the partition's own sign-off checks that synchronizer"
+
+[[crossing]]
 scheme = "reset"
 from = ["crst_n", "rrst_n", "lrst*_n", "vrst*_n"]
 reason = "raw reset pins into their synchronizers"
@@ -93,10 +99,3 @@ scheme = "qualified"
 from = ["u_ring_node.counter_write"]
 to = ["u_link*.u_receive.u_packet_counter.count", "u_link*.u_receive.u_error_counter.count"]
 reason = "the clear flag of a ring write, held with the request and used once the request is synchronized"
-
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["u_*"]
-to = ["scan_out"]
-reason = "the scan outputs carry the last flop of each chain and are read only in shift, where every flop runs on SCLK"

@@ -50,6 +50,8 @@ proc xbar_scan_stitch {view lockup band} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
     set lockup_master [[ord::get_db] findMaster $lockup]
+    set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+    set enable [[$block findBTerm scan_en] getNet]
     set chains 8
 
     # Group the top's scan flops by the clock port that drives them
@@ -131,6 +133,26 @@ proc xbar_scan_stitch {view lockup band} {
             set links [concat [lrange $links 0 [expr {$at - 1}]] [lrange $links [expr {$at + 1}] end] [list [lindex $links $at]]]
         }
 
+        # Move a synchronizer's first stage away from the end of its domain's run, where it would
+        # feed a lockup latch, to the start of that run
+        set at 0
+        while {$at < [llength $links] - 1} {
+            set link [lindex $links $at]
+            if {[lindex $link 0] eq "flop" && [lindex $link 1] ne [lindex $links [expr {$at + 1}] 1]
+                    && [scan_is_first_stage [lindex $link 3]]} {
+                set start $at
+                while {$start > 0 && [lindex $links [expr {$start - 1}] 0] eq "flop"
+                        && [lindex $links [expr {$start - 1}] 1] eq [lindex $link 1]} {
+                    incr start -1
+                }
+                if {$start < $at && ![scan_is_first_stage [lindex $links $start 3]]} {
+                    set links [linsert [lreplace $links $at $at] $start $link]
+                    puts "scan: [[lindex $link 3] getName] moved to the start of its domain's run in chain $chain"
+                }
+            }
+            incr at
+        }
+
         # Wire scan_in, each link to the next and scan_out, with a latch at each change of domain
         set source [scan_port_net "scan_in\[$chain\]"]
         set source_root ""
@@ -172,7 +194,16 @@ proc xbar_scan_stitch {view lockup band} {
                     $iterm disconnect
                     lappend swept $tie
                 }
-                $iterm connect $source
+                # Hold the partition's scan input low outside shift, as the RTL ties it, so that
+                # the last top flop's functional toggles stay out of the partition
+                set gate [odb::dbInst_create $block $gate_master "scan_gate_${chain}_$k"]
+                set gated [odb::dbNet_create $block "scan_gate_${chain}_${k}_y"]
+                [$gate findITerm A] connect $source
+                [$gate findITerm B] connect $enable
+                [$gate findITerm Y] connect $gated
+                $gate setLocation {*}$location
+                $gate setPlacementStatus PLACED
+                $iterm connect $gated
                 set source [scan_pin_net $pair "scan_out\[$k\]"]
                 set source_root $out_root
                 set source_clock $out_clock
