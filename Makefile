@@ -16,7 +16,7 @@ help:
 	@echo "make ci          what CI runs: sign-off's design, bench and lock checks, the flow, early checks, equivalence"
 	@echo "make bench       sign-off's lock, design and bench checks"
 	@echo "make vault_pair  the partition's flow as far as it goes"
-	@echo "make xbar-place  the top's flow as far as it goes"
+	@echo "make xbar        the top from RTL to GDS, on the partition's views"
 	@echo "make model       the protocol models (outside CI)"
 	@echo "make signoff     every level from a clean build, then the whole sign-off"
 
@@ -54,7 +54,9 @@ signoff: signoff-vault_pair signoff-xbar
 signoff-vault_pair: vault_pair
 	signoff run signoff/vault_pair.toml
 
-signoff-xbar: xbar-place
+# The top reads the partition's abstract, views and GDS, so the partition is built first
+signoff-xbar: vault_pair
+	$(MAKE) --no-print-directory xbar
 	signoff run signoff/xbar.toml
 
 clean:

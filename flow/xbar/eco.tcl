@@ -12,7 +12,9 @@ xbar_open $block_dir/5_2_route.odb {SS FF}
 set rules $kit_dir/rcx_patterns.rules
 flow_extract $rules
 unset_dont_use [get_lib_cells HB*]
-flow_repair_routed 2 6 $rules $report_dir/${stage}_drc.rpt
+# The rounds' routing is held to 30 minutes in all: on the top each round reroutes for 3 to 5
+# minutes, and unbounded rounds ran past 45 minutes for a few picoseconds.
+flow_repair_routed 2 6 $rules $report_dir/${stage}_drc.rpt 1800
 set_dont_use $kit_dont_use
 write_db $block_dir/$stage.odb
 
