@@ -232,10 +232,8 @@ runs (see :ref:`spec-verification`).
        overflowed over the partition row, the router detoured spine nets up to seven times their
        span, and detailed routing left 3,011 violations there.
      - high
-     - The launch registers feed two banks, one amid the western four partitions and one amid
-       the eastern four, so the spine crosses the band once and no launch register drives all
-       four western partitions. (The launch registers first fed the western partitions
-       directly, and those nets missed setup by up to 120 ps at global route.)
+     - The launch registers feed the western four partitions, one east bank the eastern four, so
+       the spine crosses the band once. A partition's own four lanes still arrive alike.
      - top global and detailed route (``runs/xbar_route.rst``), ``test=workload``,
        ``test=contention``
      - open

@@ -33,34 +33,18 @@ module spine
   output logic [PORTS-1:0]           queue_ready
 );
 
-  logic [LINKS*PORTS/2-1:0] west_dest;
-  logic [LINKS*PORTS/2-1:0] east_dest;
+  logic [LINKS*PORTS/2-1:0] middle_dest;
 
-  // Register every lane twice, once for each half of the partition row
-  // Each bank stands amid its four partitions, so no launch register drives a net across all
-  // four western partitions and on to the eastern bank. Every partition then takes its lanes two
-  // cycles after the launch.
-  for (genvar l = 0; l < LINKS; l++) begin : g_west_lane
-    spine_lane u_lane (
-      .clk       (clk),
-      .rst       (rst),
-      .test_en   (test_en),
-      .in_data   (lane_data[l*BEAT_BITS +: BEAT_BITS]),
-      .in_head   (lane_head[l]),
-      .in_tail   (lane_tail[l]),
-      .in_full   (lane_full[l]),
-      .in_error  (lane_error[l]),
-      .in_dest   (lane_dest[l*PORTS +: PORTS/2]),
-      .in_active (lane_active[l]),
-      .out_data  (west_data[l*BEAT_BITS +: BEAT_BITS]),
-      .out_head  (west_head[l]),
-      .out_tail  (west_tail[l]),
-      .out_full  (west_full[l]),
-      .out_error (west_error[l]),
-      .out_dest  (west_dest[l*PORTS/2 +: PORTS/2])
-    );
-  end
+  // Feed the western partitions from the launch registers. A partition needs only that its
+  // four lanes arrive alike, so the western half takes the lanes one cycle earlier and the
+  // lanes cross the west half of the die once, not out to the middle and back.
+  assign west_data = lane_data;
+  assign west_head = lane_head;
+  assign west_tail = lane_tail;
+  assign west_full = lane_full;
+  assign west_error = lane_error;
 
+  // Register every lane once more for the eastern partitions, with their destination bits
   for (genvar l = 0; l < LINKS; l++) begin : g_lane
     spine_lane u_lane (
       .clk       (clk),
@@ -78,17 +62,17 @@ module spine
       .out_tail  (east_tail[l]),
       .out_full  (east_full[l]),
       .out_error (east_error[l]),
-      .out_dest  (east_dest[l*PORTS/2 +: PORTS/2])
+      .out_dest  (middle_dest[l*PORTS/2 +: PORTS/2])
     );
   end
 
-  // Give each partition its two destination bits of every lane, from its own bank
+  // Give each partition its two destination bits of every lane, from the stage that feeds it
   for (genvar p = 0; p < PAIRS; p++) begin : g_pair
     for (genvar l = 0; l < LINKS; l++) begin : g_lane_bits
       if (p < PAIRS / 2) begin : g_west
-        assign spine_dest[p*2*LINKS + 2*l +: 2] = west_dest[l*PORTS/2 + 2*p +: 2];
+        assign spine_dest[p*2*LINKS + 2*l +: 2] = lane_dest[l*PORTS + 2*p +: 2];
       end else begin : g_east
-        assign spine_dest[p*2*LINKS + 2*l +: 2] = east_dest[l*PORTS/2 + 2*(p - PAIRS/2) +: 2];
+        assign spine_dest[p*2*LINKS + 2*l +: 2] = middle_dest[l*PORTS/2 + 2*(p - PAIRS/2) +: 2];
       end
     end
   end

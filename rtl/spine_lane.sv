@@ -1,4 +1,4 @@
-// Spine register of one lane
+// Spine east register of one lane
 
 module spine_lane
   import xbar_pkg::*;

@@ -256,36 +256,29 @@ for {set link 0} {$link < 4} {incr link} {
     puts [format "link %d read control: %d flops within x %.1f to %.1f um" $link $members $left $right]
 }
 
-# Hold each spine bank amid its four partitions
-# A bank drives the same pin of each of its four partitions, so it stands over the middle of
-# their span, 8 um clear of the row for the wires that drop into it, and every pin lies within
-# about 125 um. Left free, timing-driven placement pulls the banks west toward the link units.
-# The eastern bank stands under the notch, so it is no taller than the band there allows.
-set bank_half_width 45.0
-set bank_bottom [expr {$row_top + 8.0}]
-set banks [list west g_west_lane 0 3 [expr {$bank_bottom + 30.0}] \
-    east g_lane 4 7 [expr {min($bank_bottom + 80.0, $core_notch_y - 2.0)}]]
-foreach {side pattern first last top} $banks {
-    set centre [expr {([lindex $pair_span($first) 0] + [lindex $pair_span($last) 1]) / 2}]
-    set bank [odb::dbRegion_create $block spine_$side]
-    $bank setRegionType INCLUSIVE
-    odb::dbBox_create $bank [expr {round(($centre - $bank_half_width) * $micron)}] \
-        [expr {round($bank_bottom * $micron)}] [expr {round(($centre + $bank_half_width) * $micron)}] \
-        [expr {round($top * $micron)}]
-    set group [odb::dbGroup_create $bank spine_$side]
-    set members 0
-    foreach inst [$block getInsts] {
-        if {[string match u_spine.${pattern}*.u_lane.* [$inst getName]]} {
-            $group addInst $inst
-            incr members
-        }
+# Hold the spine's middle bank at the die's centre line
+# The middle registers drive every partition's spine pins, from the west end of the row to the east
+# end, so they stand within 45 um of the die's centre line, 8 um clear of the partition row for the
+# wires that drop into it. Left free, timing-driven placement pulls them west toward the link units
+# and leaves 420 um to the far partition. About 2,200 spine wires leave the bank westward, the
+# launch wires in and the wires to partitions 0 to 3 out, so the bank is 80 um tall: in 40 um
+# they took 90% of the horizontal tracks at its west side.
+set middle_half_width 45.0
+set middle_height 80.0
+set middle [odb::dbRegion_create $block spine_middle]
+$middle setRegionType INCLUSIVE
+odb::dbBox_create $middle [expr {round(($die_width / 2 - $middle_half_width) * $micron)}] \
+    [expr {round(($row_top + 8.0) * $micron)}] [expr {round(($die_width / 2 + $middle_half_width) * $micron)}] \
+    [expr {round(($row_top + 8.0 + $middle_height) * $micron)}]
+set group [odb::dbGroup_create $middle spine_middle]
+set members 0
+foreach inst [$block getInsts] {
+    if {[string match u_spine.* [$inst getName]]} {
+        $group addInst $inst
+        incr members
     }
-    if {$members == 0} {
-        error "no cells of the $side spine bank"
-    }
-    puts [format "spine %s bank: %d cells within x %.1f to %.1f um, y %.1f to %.1f um" $side $members \
-        [expr {$centre - $bank_half_width}] [expr {$centre + $bank_half_width}] $bank_bottom $top]
 }
+puts "spine middle bank: $members cells within $middle_half_width um of x = [expr {$die_width / 2}] um"
 
 # Cut rows and place taps
 # A horizontal halo of 2.2 um leaves the 4 um channels between partitions without rows, since nothing
