@@ -2,16 +2,16 @@ name,figure,value
 vault_pair,bench_contention_min_share_pct,25
 vault_pair,bench_latency_worst_ps,25022
 vault_pair,bench_link_beats_pct,100
-vault_pair,cell_area_um2,3005.89
+vault_pair,cell_area_um2,2949.17
 vault_pair,core_area_um2,7080.63
 vault_pair,die_area_um2,7276.88
 vault_pair,excepted_endpoints,486
 vault_pair,exceptions,18
-vault_pair,hold_slack_ns,0.001891
+vault_pair,hold_slack_ns,0.006537
 vault_pair,max_delays_ns,1.509
 vault_pair,period_ns,0.709
-vault_pair,power_mw,26.3906
-vault_pair,setup_slack_ns,0.004296
-vault_pair,synth_cells,16227
+vault_pair,power_mw,26.2198
+vault_pair,setup_slack_ns,0.006144
+vault_pair,synth_cells,16082
 vault_pair,timed_endpoints,12935
-vault_pair,wire_length_um,159960
+vault_pair,wire_length_um,153962
