@@ -146,7 +146,8 @@ foreach term [$block getBTerms] {
     } elseif {[regexp {^(ring|cclk|rclk|crst_n|rrst_n)} $name]} {
         set ok [expr {$y1 > $height - 0.01 && $x1 <= $notch_x && abs(($x0 + $x1) / 2 - $width / 2) < 60.0}]
     } elseif {[regexp {^(sclk|test_mode|scan_)} $name]} {
-        set ok [expr {(abs($y1 - $notch_y) < 0.01 && $x0 >= $notch_x) || (abs($x1 - $notch_x) < 0.01 && $y0 >= $notch_y)}]
+        # The test pins end 0.1 um short of the notch's edges, which the router takes as an obstruction
+        set ok [expr {(abs($y1 - $notch_y + 0.1) < 0.01 && $x0 >= $notch_x) || (abs($x1 - $notch_x + 0.1) < 0.01 && $y0 >= $notch_y)}]
     } else {
         set ok 0
     }

@@ -4,14 +4,17 @@ set pin_length 0.3
 set half [expr {$pin_length / 2}]
 
 # Place one pin with its outer end on an edge
+# The router takes the notch as an obstruction, so a pin that ends on a notch edge breaks the
+# end-of-line spacing to it (38 violations that no wire mends). Those pins end 0.1 um inside.
+set notch_inset 0.1
 proc edge_pin {name edge position} {
-    global pin_length half die_width die_height notch_x notch_y
+    global pin_length half die_width die_height notch_x notch_y notch_inset
     switch $edge {
         west   { place_pin -pin_name $name -layer M4 -location [list $half $position] -pin_size [list $pin_length 0.024] }
         south  { place_pin -pin_name $name -layer M5 -location [list $position $half] -pin_size [list 0.024 $pin_length] }
         north  { place_pin -pin_name $name -layer M5 -location [list $position [expr {$die_height - $half}]] -pin_size [list 0.024 $pin_length] }
-        notch_south { place_pin -pin_name $name -layer M5 -location [list $position [expr {$notch_y - $half}]] -pin_size [list 0.024 $pin_length] }
-        notch_west  { place_pin -pin_name $name -layer M4 -location [list [expr {$notch_x - $half}] $position] -pin_size [list $pin_length 0.024] }
+        notch_south { place_pin -pin_name $name -layer M5 -location [list $position [expr {$notch_y - $half - $notch_inset}]] -pin_size [list 0.024 $pin_length] }
+        notch_west  { place_pin -pin_name $name -layer M4 -location [list [expr {$notch_x - $half - $notch_inset}] $position] -pin_size [list $pin_length 0.024] }
     }
 }
 
