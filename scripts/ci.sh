@@ -11,8 +11,6 @@ cd "$(dirname "$0")/.."
 BENCH_CHECKS=lock,design,bench,coverage,mutants
 BENCH_CORES=8
 
-# The top's flow as far as it goes: set TOP_FLOW to xbar once make xbar routes the top.
-TOP_FLOW=xbar-place
 
 logs=build/ci
 mkdir -p "$logs"
@@ -50,7 +48,7 @@ early() {
 
 step bench signoff run signoff/xbar.toml -j "$BENCH_CORES" --only "$BENCH_CHECKS" --out build/signoff/ci_bench
 step flow-vault_pair make --no-print-directory vault_pair
-step flow-xbar make --no-print-directory "$TOP_FLOW"
+step flow-xbar make --no-print-directory xbar
 step early-vault_pair early vault_pair build/vault_pair/3_place.def
 step early-xbar early xbar build/xbar/placed.def
 step gate-vault_pair scripts/flow_gate.sh vault_pair
