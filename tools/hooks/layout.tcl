@@ -40,3 +40,8 @@ proc flow_check_routability {file} {
 proc flow_wide_late_nets {widths} {
     set_opt_config -wide_late_nets $widths
 }
+
+# Leave out the repairs of nets that neighbours may throw, which no slew or load limit asks for
+proc flow_skip_noise_cures {} {
+    set_signoff_parts -noise_cures 0
+}
