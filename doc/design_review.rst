@@ -9,7 +9,8 @@ rules of :ref:`spec-floorplan` and :ref:`spec-resets` were derived. Each finding
 the plan or the specification.
 
 A row is open until its test or run exists and passes. Runs named ``test=NAME`` are testbench
-runs (see :ref:`spec-verification`).
+runs (see :ref:`spec-verification`); all twelve pass on the current RTL in sign-off's bench check,
+and the four-state reset simulation passes on both levels.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +30,7 @@ runs (see :ref:`spec-verification`).
      - Each port reports ``queue_ready``. The allocator grants a port that is not ready nothing
        and reloads 64 credits when it is ready. Beats on their way are dropped head to tail.
      - ``test=reset_vault``
-     - open
+     - closed
    * - 2
      - A 10-cycle core reset loses about 10 link beats, including the middle of a packet. The
        link then reads payload as headers, and the tokens of the lost beats never return.
@@ -38,14 +39,14 @@ runs (see :ref:`spec-verification`).
        tokens. A link reset is shared with the PHY, and 128 tokens are issued once both sides
        run.
      - ``test=reset_core``, ``test=reset_link``
-     - open
+     - closed
    * - 3
      - A core reset after flit 4 of a 9-flit packet resets the vault side's read pointer, so
        flits 5 to 9 never reach the controller, which frames the next packet wrongly.
      - high
      - The vault side sees only complete packets and keeps sending them through a core reset.
      - ``test=reset_core`` at every flit of a 9-flit packet
-     - open
+     - closed
    * - 4
      - A core reset zeroes a read pointer of 100. Four Gray bits change at once, the link side
        reads 27 and returns 183 tokens too many.
@@ -53,14 +54,14 @@ runs (see :ref:`spec-verification`).
      - A reset never clears a pointer that a running side samples. The handshake clears it only
        while the peer does not run, and no count comes from a pointer difference across a reset.
      - ``test=reset_core``, ``test=reset_link``, ``test=reset_vault``
-     - open
+     - closed
    * - 5
      - Links 0 to 2 send one-flit packets and link 3 nine-flit packets to port 5. One-beat
        packets win at every single credit, and link 3 stops for good.
      - high
      - One threshold of 5 credits for every packet.
      - ``test=contention``
-     - open
+     - closed
    * - 6
      - The top has no VCLK register, so the 360 ps vault output budget counts through the mux and
        the partition's tree: about 550 ps against 419 ps.
@@ -101,14 +102,14 @@ runs (see :ref:`spec-verification`).
      - medium
      - Beat alignment and the null flit required of the PHY.
      - ``test=crc_errors`` with odd lengths, no null flit forwarded
-     - open
+     - closed
    * - 12
      - A wide register whose clock gate opens only on valid gets no edge in a synchronous reset
        and leaves an unknown valid bit.
      - medium
      - Every clock-gate enable includes the reset.
      - four-state reset simulation
-     - open
+     - closed
    * - 13
      - A bit error turns LNG 2 into 15. The link takes seven more beats of other packets as body,
        then reads payload as a header, and the allocator grants the 8-beat packet on 5 credits.
@@ -116,7 +117,7 @@ runs (see :ref:`spec-verification`).
      - ``link<L>_start`` marks every packet and reframes the link. Invalid lengths and
        truncations are ingress errors with a corrected LNG.
      - ``test=crc_errors`` with LNG bit errors
-     - open
+     - closed
    * - 14
      - A stalled controller leaves 60 beats in a queue. After a core reset the writer restarts at
        entry 0 with 64 credits and overwrites them.
@@ -124,21 +125,21 @@ runs (see :ref:`spec-verification`).
      - The vault side drains what it holds before the queue restarts, the port is not ready
        until then, and both pointers then start at zero with 64 credits.
      - ``test=reset_core`` with a stalled controller and a full queue
-     - open
+     - closed
    * - 15
      - Link 0 holds 100 beats of complete packets and its PHY 28 tokens. A core reset discards
        the 100 beats without returning their tokens, and a second one can leave the PHY none.
      - high
      - Each link side returns the tokens of every beat it holds when the core side resets.
      - ``test=reset_core`` with a nearly full buffer, 128 tokens after
-     - open
+     - closed
    * - 16
      - At power-up the pointers of one buffer are 37 and 90. Both resets end together, no side is
        running, and nothing sets the pointers equal.
      - high
      - The handshake clears both sides when neither runs, with no master side.
      - ``test=reset_all`` from a random start state
-     - open
+     - closed
    * - 17
      - A 16-entry controller leaving reset pulses 16 credits at once, and the first two reach a
        port still in reset and are lost for good.
@@ -146,14 +147,14 @@ runs (see :ref:`spec-verification`).
      - ``vault<V>_ready`` added. The vault reset is shared with the controller, which sends
        credits only while ready is high.
      - ``test=reset_vault``, ``test=first_access``
-     - open
+     - closed
    * - 18
      - A header with LNG 0 is followed by four more beats before the next start. The rule
        "2 x beats received" delivers LNG 10 and ten flits, a length no controller accepts.
      - medium
      - Delivered LNG is min(2 x beats, 9), and the fifth beat's high flit becomes the null flit.
      - ``test=crc_errors`` with LNG 0 and 10 to 15 on 5-beat bodies
-     - open
+     - closed
    * - 19
      - After a short vault reset the writer runs again about 6 core cycles after the port fell.
        With 3 registers on the ready path, a packet granted just before the allocator saw the
@@ -163,7 +164,7 @@ runs (see :ref:`spec-verification`).
      - The port is ready only 16 core cycles after both sides run, the writer takes a head only
        while ready, and the ready path has at most 4 registers.
      - ``test=reset_vault`` with grants in each of the last cycles before the fall
-     - open
+     - closed
    * - 20
      - West of the middle bank the spine runs both ways, east to the bank and back west to
        ``u_pair0`` to ``u_pair3``: about 2,150 wires against 1,458 M4 and M6 tracks in the 40 um
@@ -199,7 +200,7 @@ runs (see :ref:`spec-verification`).
      - Planned latency stated as 8 cycles, the bound as 9, with the request decoded in the
        read-register edge.
      - ``test=latency``
-     - open
+     - closed
    * - 24
      - A ring reset drops a word in flight. A requester that sends the next word only after the
        previous returns then waits forever.
@@ -207,7 +208,7 @@ runs (see :ref:`spec-verification`).
      - When ``ring_ready`` falls with a word out, the requester presents it again once
        ``ring_ready`` is high.
      - ``test=reset_ring``
-     - open
+     - closed
    * - 25
      - The link side runs and publishes a one-beat packet while the core side waits. A link reset
        clears the link side's pointer in its first cycle, because the core side is not running;
@@ -225,7 +226,7 @@ runs (see :ref:`spec-verification`).
      - Every reset lasts at least 8 cycles of its own clock, and the ring's requester shares
        ``rrst_n``.
      - ``test=first_access``
-     - open
+     - closed
    * - 27
      - With one middle bank for all eight partitions, 2,200 spine wires run both ways west of the
        bank, east to it and back to ``u_pair0`` to ``u_pair3``. The top's first global routes

@@ -12,6 +12,12 @@ xbar_open $block_dir/5_2_route.odb {SS FF}
 set rules $kit_dir/rcx_patterns.rules
 flow_extract $rules
 unset_dont_use [get_lib_cells HB*]
+# Repair only what the limits and the timing ask for
+# The routed repair otherwise also cures nets that neighbours could throw, the spine's nets into
+# and over the partitions among them: on the routed top it counted 4,214 pins against 30 that
+# break a slew limit, added 3,756 buffers and lost 220 ps of setup, and each such round was undone.
+flow_skip_noise_cures
+
 # The rounds' routing is held to 30 minutes in all: on the top each round reroutes for 3 to 5
 # minutes, and unbounded rounds ran past 45 minutes for a few picoseconds.
 flow_repair_routed 2 6 $rules $report_dir/${stage}_drc.rpt 1800
