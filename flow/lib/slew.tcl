@@ -37,6 +37,7 @@ proc repair_limit_nets {buffer} {
         set driver [net_driver $net]
         if {$driver eq ""} continue
         set inst [$driver getInst]
+        if {[$inst isDoNotTouch] || [$net isDoNotTouch]} continue
         set master [[$inst getMaster] getName]
         if {[regexp {^(BUF|INV)x[0-9a-z]+(_ASAP7_75t_(L|R|SL))$} $master -> kind suffix]} {
             set strong [expr {$kind eq "BUF" ? "BUFx12f$suffix" : "INVx11$suffix"}]

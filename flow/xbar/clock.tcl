@@ -116,11 +116,25 @@ foreach root $mux_roots {
 unset_case_analysis [get_ports test_mode]
 delete_clock [get_clocks SCLK]
 
-# Keep the SCLK legs' buffers, which no functional path times and repair would take out
-set shift_delays [get_cells -quiet *_B1_delay_*]
-set_dont_touch $shift_delays
-set_dont_touch [get_nets -of_objects [get_pins -of_objects $shift_delays -filter "direction == output"]]
-puts "clock: [llength $shift_delays] buffers on the muxes' SCLK legs"
+# Keep the scan clock's wiring and the clock muxes as balanced
+# No functional path times the SCLK net, so later repairs rebuffered it and cloned a link clock's
+# mux, and in the first sign-off the link trees' registers received SCLK 340 ps before the core
+# tree's (shift hold -229 ps). Every buffer and net from the sclk port to the muxes' SCLK legs,
+# and the fourteen muxes themselves, are kept from here on.
+set shift_nets [clock_tree_nets sclk]
+set shift_buffers {}
+foreach net $shift_nets {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|CKBUF)} [[[$iterm getInst] getMaster] getName]]} {
+            lappend shift_buffers [[$iterm getInst] getName]
+        }
+    }
+}
+set_dont_touch [get_nets [lmap net $shift_nets { $net getName }]]
+set_dont_touch [get_cells $shift_buffers]
+set muxes [lmap root $mux_roots { [tree_mux $root] getName }]
+set_dont_touch [get_cells $muxes]
+puts "clock: SCLK kept on [llength $shift_nets] nets and [llength $shift_buffers] buffers, with [llength $muxes] muxes"
 
 # Time the ports from the built tree and repair
 set ::clock_tree_built 1

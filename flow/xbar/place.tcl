@@ -28,8 +28,11 @@ buffer_ports -inputs -outputs
 global_placement -timing_driven -density $density -random_seed 1
 
 # Repair slews, loads and fan-out, then legalize
+# test_mode and scan_en are held by case analysis in both modes, and repair leaves such nets
+# alone unless told: unbuffered, they broke the slew limit at 32 pins in the first sign-off.
 estimate_parasitics -placement
 repair_design
+flow_repair_case_ports
 detailed_placement
 check_placement -verbose
 write_db $block_dir/3_place.odb
