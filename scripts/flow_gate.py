@@ -31,10 +31,11 @@ LEVELS = {
             ("cts", "4_cts", "4_cts", None),
             ("grt", "5_1_grt", "5_1_grt", None),
             ("route", "5_2_route", "5_2_route", None),
+            ("eco", "5_3_eco", "5_3_eco", None),
             ("final", "6_final", "6_final", "6_final.def"),
         ],
         "global_route": "grt",
-        "detailed_route": ["route"],
+        "detailed_route": ["eco", "route"],
     },
 }
 
