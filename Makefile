@@ -74,9 +74,11 @@ four-state-catch:
 	scripts/expect_failure.sh "is unknown" \
 		$(MAKE) --no-print-directory four-state FOUR_STATE_CASE=four_state_vault_valid FOUR_STATE_SEEDS=1
 
-# Scan shift through every chain of the partition's final netlist
+# Scan shift through every chain of each level's final netlist; the top's chains pass through
+# the partition's, so the partition goes first
 scan-flush: $(VAULT_PAIR_BUILD)/6_final.def
 	PLATFORM_DIR=$(PLATFORM_DIR) scripts/scan_flush.sh vault_pair
+	PLATFORM_DIR=$(PLATFORM_DIR) scripts/scan_flush.sh xbar
 
 # The scan check must fail on a copy of the netlist with one scan input of chain 1 left open
 scan-flush-catch: $(VAULT_PAIR_BUILD)/6_final.def
