@@ -2,17 +2,13 @@
 
 # Repair setup and hold on a routed layout, reroute what changed and write the router's
 # violations to a report
-proc flow_repair_routed {setup_margin hold_margin rules drc_report {route_seconds 0} {case_ports 0}} {
+proc flow_repair_routed {setup_margin hold_margin rules drc_report {route_seconds 0}} {
     set route_args [list -output_drc $drc_report]
     if {$route_seconds > 0} {
         lappend route_args -droute_time_limit $route_seconds
     }
-    set design_args {}
-    if {$case_ports} {
-        lappend design_args -case_ports
-    }
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-        -extract_args [list -ext_model_file $rules] -route_args $route_args -design_args $design_args
+        -extract_args [list -ext_model_file $rules] -route_args $route_args
 }
 
 # Write the failing endpoints of the loaded layout as a table
@@ -48,9 +44,4 @@ proc flow_wide_late_nets {widths} {
 # Leave out the repairs of nets that neighbours may throw, which no slew or load limit asks for
 proc flow_skip_noise_cures {} {
     set_signoff_parts -noise_cures 0
-}
-
-# Buffer the nets of ports that the constraints hold by case analysis, as repair leaves them
-proc flow_repair_case_ports {} {
-    repair_design -case_ports
 }
