@@ -12,6 +12,14 @@ set block [ord::get_db_block]
 # registers and the partitions alone and starts no macro tree of its own
 set macro_clocks [macro_clock_pins_detach $block_macros {wclk rclk}]
 
+# Keep the builder from cloning the clock muxes
+# A clone takes part of a tree's registers off the mux whose SCLK leg the shift balance below
+# delays: in run xbar_9 the builder cloned two link muxes and a strip mux, and the strip's
+# registers behind the clone missed shift hold by 220 ps.
+set mux_roots {cclk rclk lclk0 lclk1 lclk2 lclk3 vclk0 vclk1 vclk2 vclk3 vclk4 vclk5 vclk6 vclk7}
+set muxes [get_cells [lmap root $mux_roots { [tree_mux $root] getName }]]
+set_dont_touch $muxes
+
 # Build the trees
 # Each functional clock enters its clock mux and fans out to the top's registers and, for the
 # core, vault and ring clocks, to the partitions' pins. The builder counts the partition's own
@@ -78,7 +86,7 @@ puts "clock: partitions at $corner\n[join $balanced \n]"
 # which broke hold on every path from a core register to a vault register. Buffers on each
 # early mux's SCLK leg (B1) bring its registers to the latest tree's mean arrival. Functional
 # timing does not pass these legs.
-set mux_roots {cclk rclk lclk0 lclk1 lclk2 lclk3 vclk0 vclk1 vclk2 vclk3 vclk4 vclk5 vclk6 vclk7}
+unset_dont_touch $muxes
 create_clock -name SCLK -period 10000 [get_ports sclk]
 set_case_analysis 1 [get_ports test_mode]
 estimate_parasitics -placement
@@ -132,8 +140,7 @@ foreach net $shift_nets {
 }
 set_dont_touch [get_nets [lmap net $shift_nets { $net getName }]]
 set_dont_touch [get_cells $shift_buffers]
-set muxes [lmap root $mux_roots { [tree_mux $root] getName }]
-set_dont_touch [get_cells $muxes]
+set_dont_touch $muxes
 puts "clock: SCLK kept on [llength $shift_nets] nets and [llength $shift_buffers] buffers, with [llength $muxes] muxes"
 
 # Time the ports from the built tree and repair

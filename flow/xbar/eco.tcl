@@ -20,8 +20,7 @@ flow_skip_noise_cures
 
 # The rounds' routing is held to 30 minutes in all: on the top each round reroutes for 3 to 5
 # minutes, and unbounded rounds ran past 45 minutes for a few picoseconds.
-# The repair of limits also buffers the nets of test_mode and scan_en, which case analysis holds.
-flow_repair_routed 2 6 $rules $report_dir/${stage}_drc.rpt 1800 1
+flow_repair_routed 2 6 $rules $report_dir/${stage}_drc.rpt 1800
 set_dont_use $kit_dont_use
 write_db $block_dir/$stage.odb
 

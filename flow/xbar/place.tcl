@@ -27,12 +27,23 @@ buffer_ports -inputs -outputs
 # Place again for timing, from the start, with the chains in
 global_placement -timing_driven -density $density -random_seed 1
 
-# Repair slews, loads and fan-out, then legalize
-# test_mode and scan_en are held by case analysis in both modes, and repair leaves such nets
-# alone unless told: unbuffered, they broke the slew limit at 32 pins in the first sign-off.
+# Buffer test_mode and scan_en at their ports
+# Case analysis holds them in both modes, so buffer_ports leaves them out and timing sees no edge
+# on them, and repair does not buffer a net that a port drives. Unbuffered, they broke the slew
+# limit at 33 pins (up to 413 ps at SS) in sign-off. Each gets a buffer at its port, and one
+# repair with the case analysis lifted builds their trees.
+foreach port {test_mode scan_en} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -of_objects [get_ports $port]] \
+        -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+unset_case_analysis [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
 repair_design
-flow_repair_case_ports
+read_sdc $block_sdc
+
+# Repair slews, loads and fan-out, then legalize
+estimate_parasitics -placement
+repair_design
 detailed_placement
 check_placement -verbose
 write_db $block_dir/3_place.odb
