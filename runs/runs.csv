@@ -47,3 +47,21 @@ xbar_4,xbar,5_1_grt,38.9,0.0,5.2,0,,
 xbar_4,xbar,5_2_route,18.4,0.0,5.1,0,20665,
 xbar_4,xbar,5_3_eco,18.4,0.0,5.1,0,20665,
 xbar_4,xbar,6_final,18.4,0.0,5.1,0,20665,
+xbar_5,xbar,3_place,-113.3,-5241.7,,,,
+xbar_5,xbar,5_1_grt,-109.4,-2481.3,,0,,
+xbar_5,xbar,5_2_route,-75.9,0.0,6.2,0,898,
+xbar_6,xbar,3_place,,,,,,
+xbar_6,xbar,5_1_grt,,,,overflow,,
+xbar_7,xbar,3_place,-146.1,-7533.0,,,,
+xbar_7,xbar,5_1_grt,-8.9,-28.5,,0,,
+xbar_7,xbar,5_2_route,,,,,2508,
+xbar_8,xbar,3_place,-217.6,-4284.4,,,,8941
+xbar_8,xbar,4_cts,21.2,0.0,5.0,,,9204
+xbar_8,xbar,5_1_grt,-104.2,-364.4,,0,,10194
+xbar_8,xbar,5_2_route,44.0,0.0,5.7,0,8,10194
+xbar_8,xbar,5_3_eco,43.9,0.0,6.2,0,8,10195
+xbar_8,xbar,6_final,44.0,0.0,6.2,0,8,10195
+xbar_9,xbar,3_place,-217.6,-4284.4,,,,
+xbar_9,xbar,5_1_grt,-122.0,-8941.0,,0,,
+xbar_9,xbar,5_2_route,-71.3,0.0,5.4,0,8,
+xbar_9,xbar,6_final,24.3,0.0,6.1,0,8,
