@@ -76,7 +76,7 @@ and the four-state reset simulation passes on both levels.
      - One-hot destination decoded at the launch register, two bits per lane to each partition,
        so the select is an AND-OR of about 205 ps.
      - placed timing of ``vault_pair`` with its spine budget
-     - open
+     - closed
    * - 8
      - A committed write pointer that jumps by a whole packet changes several Gray bits at once.
      - high
@@ -96,7 +96,7 @@ and the four-state reset simulation passes on both levels.
      - medium
      - Back-to-back pairs, two links to a column, the lowest 40 um of the band kept free.
      - placement of ``xbar``, picture and congestion map
-     - open
+     - closed
    * - 11
      - A PHY that packs a one-flit packet into a high flit misframes every later packet.
      - medium
@@ -173,7 +173,7 @@ and the four-state reset simulation passes on both levels.
      - Lane launch at the east side of the SRAM block, so only the 1,056-wire branch to
        ``u_pair0`` and ``u_pair1`` passes under the SRAMs (72%).
      - placement of ``xbar``, congestion map
-     - open
+     - closed
    * - 21
      - VCLK now drives the strip registers at the top as well as the partition. Strip sinks
        behind a mux and a buffer (under 100 ps) against a 200 ps partition tree miss the 60 ps
@@ -191,7 +191,7 @@ and the four-state reset simulation passes on both levels.
      - The partition's outline, not its core, is at most 64.0 um wide, and its halo at most
        2 um.
      - floorplan of ``xbar``, floorplan check of channels and keep-outs
-     - open
+     - closed
    * - 23
      - The seven planned pipeline registers give 8 cycles, not 7, from the read-address edge to
        the queue macro's write edge. A fixed-latency check of 7 would fail, and registering the
@@ -218,7 +218,7 @@ and the four-state reset simulation passes on both levels.
      - Each side stays down 16 of its own cycles before it clears (``buffer_handshake``).
      - protocol model, run ``stale-ready`` finds the case without the hold and ``reset`` passes
        with it; ``test=reset_link``, ``test=reset_core``
-     - open
+     - closed
    * - 26
      - A minimum-length ring reset of 4 cycles ends before ``ring_ready`` falls, so a word in the
        first cycle after it is taken by a ring still in reset and lost.
@@ -235,9 +235,9 @@ and the four-state reset simulation passes on both levels.
      - high
      - The launch registers feed the western four partitions, one east bank the eastern four, so
        the spine crosses the band once. A partition's own four lanes still arrive alike.
-     - top global and detailed route (``runs/xbar_route.rst``), ``test=workload``,
-       ``test=contention``
-     - open
+     - top global and detailed route (``runs/xbar_route.rst``, ``runs/xbar_closure.rst``: no
+       violation is left in the band over the row), ``test=workload``, ``test=contention``
+     - closed
 
 Checks that found no fault
 --------------------------

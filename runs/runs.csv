@@ -57,16 +57,16 @@ xbar_7,xbar,5_1_grt,-8.9,-28.5,,0,,
 xbar_7,xbar,5_2_route,,,,,2508,
 xbar_8,xbar,3_place,-217.6,-4284.4,,,,8941
 xbar_8,xbar,4_cts,21.2,0.0,5.0,,,9204
-xbar_8,xbar,5_1_grt,-104.2,-364.4,,0,,10194
+xbar_8,xbar,5_1_grt,-104.2,-364.4,,25004,,10194
 xbar_8,xbar,5_2_route,44.0,0.0,5.7,0,8,10194
 xbar_8,xbar,5_3_eco,43.9,0.0,6.2,0,8,10195
 xbar_8,xbar,6_final,44.0,0.0,6.2,0,8,10195
 xbar_9,xbar,3_place,-217.6,-4284.4,,,,
-xbar_9,xbar,5_1_grt,-122.0,-8941.0,,0,,
+xbar_9,xbar,5_1_grt,-122.0,-8941.0,,21816,,
 xbar_9,xbar,5_2_route,-71.3,0.0,5.4,0,8,
 xbar_9,xbar,6_final,24.3,0.0,6.1,0,8,
 xbar_10,xbar,3_place,-221.0,-4196.3,,,,
-xbar_10,xbar,5_1_grt,-32.4,,,0,,
+xbar_10,xbar,5_1_grt,-32.4,,,20299,,
 xbar_10,xbar,5_2_route,38.3,0.0,4.2,0,70,
 xbar_10,xbar,5_3_eco,39.6,0.0,7.4,0,8,
 xbar_10,xbar,6_final,39.6,0.0,7.4,0,8,
