@@ -5,8 +5,10 @@ Run xbar_4 routed with 20,665 violations, 20,082 of them in the band over the pa
 This record covers the runs that closed the route (xbar_5 to xbar_8), the sign-off runs on
 xbar_8 and xbar_9 whose misses decided the last changes, and the whole sign-off of run xbar_10,
 the top's current layout (``make xbar`` at its default six threads, on the partition's
-sign-off build of ``runs/vault_pair_signoff.rst``; a fresh clone's CI run rebuilt it figure for
-figure).
+sign-off build of ``runs/vault_pair_signoff.rst``). A fresh clone's CI run (all eleven steps
+pass, 1,869 s) rebuilt xbar_10 at the same flow figures (setup +39.6 ps, hold +7.4 ps, 20,299
+tracks over the adjusted capacity, 8 router violations), although its partition came out
+different (see below).
 
 Congestion over the partition row
 ---------------------------------
@@ -141,3 +143,39 @@ partition's registers behind its pin from its timing view. The hold buffers are 
 (``make scan-flush``) passed on all eight top chains of xbar_10 (16,572 shift cycles, no
 mismatch), with the partition's four chains inside each; the shift balance brought the fourteen muxes' means within 24 ps
 (709.5 to 733.7 ps at SS) on xbar_10.
+
+Reproducibility
+---------------
+
+The partition that was signed off was placed by a rebuild at four threads, and only its later
+stages were rebuilt at the default six after the budget change. A clean build, as CI and
+``make signoff`` make it, places at six threads and gives another layout: its flow reads
++4.2 ps setup and +5.6 ps hold against +5.3 and +7.9 for the signed-off one. That layout has not
+been through sign-off. The top built on it in CI gave the same flow figures as xbar_10.
+
+Whole sign-off of xbar_10
+-------------------------
+
+``signoff run signoff/xbar.toml -j 8 --record`` had reported these when this record was written;
+routing, clocks, sdc, constrained, exceptions and levels had not:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 3308 s
+   FAIL  slack        33 of 36 items passed, 3310 s
+           fail hold/shift/SS: -0.097332 ns (at least 0), rrst_n to u_ring_reset_sync.stage1_n$_DFF_P_/D; 78 of 32272 endpoints miss
+           fail hold/shift/FF: -0.067405 ns (at least 0), u_link1.u_link_handshake.run$_SDFFE_PP0P_/QN to u_link1.u_core_handshake.u_run_sync.stage1$_DFF_P_/D; 121 of 32272 endpoints miss
+   PASS  drc          3 of 3 items passed, 3124 s
+   PASS  ir           2 of 2 items passed, 3958 s
+
+Lock, design, bench, coverage, mutants, gatesim, size, structure, equiv, rtl, crossings,
+placement, macros, grid, power, corners and parasitics passed too. Functional setup and hold
+pass at every corner. The shift-hold misses are held input pins (minimum delay 0 at the SCLK
+mean) into reset synchronizers and the synchronizers between trees, which the flow leaves
+unrepaired since it repairs hold in the functional mode only. The next fix is the partition's:
+one delay cell at each such synchronizer input in the routed repair stage. The DRC deck ran on
+287 of the die's 1,431 windows.
+
+Flat timing (``make flat-timing`` on xbar_10, the top extracted by the run) meets functional
+setup (+31.4 ps at SS) and hold (+6.0 ps at FF) and misses shift hold by 90.6 ps at SS, the same
+paths. ``runs/flat_timing.rst`` still holds the earlier run's record.

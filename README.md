@@ -6,7 +6,7 @@ hand them to the vault controllers, with the source link written into each heade
 regenerated. It is built in ASAP7 at 1.41 GHz as two levels: the top `xbar` and the partition
 `vault_pair`, which is placed eight times along the south edge and holds two vault ports each.
 
-![Routed top level, run xbar_4](doc/img/xbar_route.png)
+![Routed top level, run xbar_10](doc/img/xbar_route.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and [doc/integration.rst](doc/integration.rst) says what
@@ -16,23 +16,37 @@ protocol model [doc/model.rst](doc/model.rst).
 ## Status
 
 The partition `vault_pair` is signed off (SIGNOFF PASS, `runs/vault_pair_signoff.rst`). The
-top `xbar` is **not signed off**: its detailed route does not close, and its open items stand in
-`signoff/pending`. The RTL is frozen at commit 1bb592b. Figures are from commit 4282e94's tree.
+top `xbar` has had a whole sign-off run on run xbar_10 and is **not signed off**
+(`runs/xbar_closure.rst`); every miss stands in `signoff/pending` with its figure. The RTL was
+frozen at commit 1bb592b; one change followed, with its reason (see the specification's RTL
+freeze section).
 
-| target (specification) | measured | run |
-|---|---|---|
-| link rate, one beat per link clock | 100% | bench, workload |
-| partition setup / hold, SS, FF, both modes | +4.3 / +1.9 ps worst | vault_pair sign-off |
-| top setup / hold, SS / FF | +18.4 ps / +5.1 ps, flow only; 20,665 router violations | xbar_4 |
-| hold buffers under 7% of cell area | 4.37% partition, 2.14% top | vault_pair_6, xbar_4 |
-| SLVT at most 35% of cells | 25.3% partition, 24.2% top | vault_pair_6, xbar_4 |
-| CCLK skew 120 ps, insertion 650 ps (flat) | 84 ps, 451 ps | xbar route record |
-| LCLK, VCLK skew 60 ps, insertion 380 ps | at most 27 ps, 212 ps | xbar route record |
-| static IR drop (1% partition, 2% top) | 0.58% partition; top not run | vault_pair sign-off |
-| starting utilization 63% / 56% | 63.0% / 55.9% | floorplans |
-| cells (plan 30,000 a partition, 32,000 top) | 16,227 a partition, about 42,000 top | synthesis |
-| coverage 90%, mutants | 100% lines, 99.65% branches; 90% and 85% caught | RTL freeze |
+On xbar_10 the top's sign-off run passed every check that had reported when this was written
+(function, logic, crossings, placement, grid, power, IR, DRC, LVS, electrical) except shift-mode
+hold; its routing, clock, constraint and level checks had not reported. CI (`make ci`) passes all
+eleven steps on a fresh clone. The signed-off partition was placed at four threads; a clean
+build at the default six gives another partition layout (flow +4.2 ps setup, +5.6 ps hold) that
+has not been signed off, so `make signoff` on a clean checkout has not been run through.
 
+| target (specification) | vault_pair | xbar | run |
+|---|---|---|---|
+| setup, func, SS / TT / FF | +6.1 / +47.6 / +73.0 ps | +39.6 ps SS, +149.9 ps FF (flow); flat +31.4 / +142.9 / +176.6 ps | vault_pair sign-off; xbar_10, flat timing |
+| hold, func, SS / TT / FF | +17.8 / +11.2 / +7.8 ps | sign-off passes; flat +17.8 / +11.2 / +6.0 ps | sign-off; flat timing |
+| hold, shift, SS / TT / FF | +16.8 / +11.0 / +6.5 ps | **-97.3 / -76.0 / -67.4 ps** (open) | sign-off |
+| setup, shift | over +2,265 ps | passes; flat over +3,947 ps | sign-off; flat timing |
+| hold buffers under 7% of cell area | 3.96% | 2.45% | flow checks |
+| SLVT at most 35% of cells | 30.36% | 30.30% | flow checks |
+| CCLK skew 120 ps, insertion 650 ps (top: partitions counted from their views) | 10.0 ps, 164.4 ps (SS) | 72.2 ps, 480.0 ps (SS) | clock checks |
+| LCLK, VCLK skew 60 ps, insertion 380 ps | VCLK 46.3 ps, 167.6 ps (SS) | LCLK 19.4 ps, 273.1 ps; VCLK 51.9 ps, 237.9 ps (SS) | clock checks |
+| static IR drop (1% partition, 2% top) | 0.58% | passes (2% limit) | sign-off |
+| starting utilization 63% / 56% | 63.0% | 55.9% | floorplan checks |
+| cells (plan 30,000 a partition, 32,000 top) | 16,082 | 42,474 | synthesis |
+| link rate, one beat per link clock | 100% | 100% | bench, workload |
+| coverage 90% of lines and branches; mutants 85% / 70% | 100% / 99.27%; 90% / 90% | passes; mutants pass | sign-off |
+| DRC, LVS | pass, pass | pass (deck on 287 of 1,431 windows), pass | sign-off |
+| router violations | 0 | 8 (one a partition, at its pin band) | flow gate |
+
+Flat timing across both levels is recorded in `runs/flat_timing.rst`.
 
 ## Building
 
