@@ -106,8 +106,18 @@ $(XBAR_KEYS)/route.key: $(XBAR_BUILD)/5_1_grt.odb $(XBAR_LAYOUT_INPUTS) flow/lib
 $(XBAR_BUILD)/5_2_route.odb: $(XBAR_KEYS)/route.key
 	$(call xbar_run,5_2_route,$(LAYOUT) flow/xbar/route.tcl)
 
+# Shift-mode hold of the routed layout, one corner a session, for the routed repair's delay cells
+XBAR_SHIFT_CORNERS := SS TT FF
+XBAR_SHIFT_TABLES := $(foreach corner,$(XBAR_SHIFT_CORNERS),$(XBAR_BUILD)/reports/shift_hold_$(corner).tsv)
+$(XBAR_KEYS)/shift_hold.key: $(XBAR_BUILD)/5_2_route.odb $(XBAR_LAYOUT_INPUTS) flow/xbar/shift_hold.tcl FORCE
+	$(xbar_key)
+
+$(XBAR_BUILD)/reports/shift_hold_%.tsv: $(XBAR_KEYS)/shift_hold.key
+	$(call xbar_run,shift_hold_$*,FLOW_CORNER=$* $(LAYOUT) flow/xbar/shift_hold.tcl)
+
 # Repair on extracted wires, routing what it changes
-$(XBAR_KEYS)/eco.key: $(XBAR_BUILD)/5_2_route.odb $(XBAR_LAYOUT_INPUTS) flow/lib/clock.tcl flow/xbar/eco.tcl FORCE
+$(XBAR_KEYS)/eco.key: $(XBAR_BUILD)/5_2_route.odb $(XBAR_SHIFT_TABLES) $(XBAR_LAYOUT_INPUTS) flow/lib/clock.tcl \
+		flow/xbar/shift_pad.tcl flow/xbar/eco.tcl FORCE
 	$(xbar_key)
 
 $(XBAR_BUILD)/5_3_eco.odb: $(XBAR_KEYS)/eco.key
@@ -154,10 +164,20 @@ xbar-check: $(XBAR_BUILD)/placed.def
 xbar-early: $(XBAR_BUILD)/placed.def
 	signoff run signoff/xbar.toml --early $<
 
+# Shift-mode hold of the final layout at each corner, which the flow gate judges
+XBAR_SHIFT_FINAL := $(foreach corner,$(XBAR_SHIFT_CORNERS),$(XBAR_BUILD)/reports/shift_hold_final_$(corner).tsv)
+.PHONY: xbar-shift-check
+xbar-shift-check: $(XBAR_SHIFT_FINAL)
+
+$(XBAR_BUILD)/reports/shift_hold_final_%.tsv: $(XBAR_BUILD)/6_final.def flow/xbar/shift_hold.tcl
+	$(call xbar_run,shift_hold_final_$*,FLOW_CORNER=$* FLOW_DATABASE=$(XBAR_BUILD)/6_final.odb \
+		SHIFT_HOLD_TABLE=$@ $(LAYOUT) flow/xbar/shift_hold.tcl)
+	@tail -n 1 $(XBAR_LOGS)/shift_hold_final_$*.log
+
 # Skew and insertion delay of each functional clock at both corners, flat across the partitions
 XBAR_CLOCK_RUNS := clock_SS clock_FF
 .PHONY: xbar-scripts xbar-clock-check xbar-clock-check-catch xbar-hold-share xbar-slvt-share
-xbar-scripts: xbar-clock-check xbar-hold-share xbar-slvt-share
+xbar-scripts: xbar-clock-check xbar-hold-share xbar-slvt-share xbar-shift-check
 
 xbar-clock-check: $(XBAR_BUILD)/6_final.def
 	@status=0; for corner in SS FF; do \

@@ -7,6 +7,20 @@ set ::clock_tree_built 1
 set stage 5_3_eco
 xbar_open $block_dir/5_2_route.odb {SS FF}
 
+# Pad the shift-mode hold misses with delay cells
+# In shift every tree runs on SCLK through its clock mux, and the functional repair sees none of
+# these paths: crossings whose first synchronizer stage sits on a later tree, reset and data pins
+# that the tester holds from the shift clock, and the chains' own SI paths, which scan_en gates
+# off in the functional mode. Each corner's shift timing of the routed layout (flow/xbar/
+# shift_hold.tcl, one corner a session) lists the endpoints under 20 ps; every register pin
+# among them gets a chain of delay cells of its own until the chain's early delay covers the
+# shortfall to the target at SS and at FF, and at FF also TT's, since each cell is slower at TT
+# than at FF. A whole shift-mode hold repair in this session would buffer shared functional paths
+# too. Output ports are left out: the router's timer holds an output against the late arrival at
+# its reference register, the sign-off's against the early one, and the sign-off passes them.
+source flow/xbar/shift_pad.tcl
+shift_pad [flow_env SHIFT_HOLD_TARGET 12] [lmap corner {SS TT FF} { file join $report_dir shift_hold_$corner.tsv }]
+
 # Time on extracted wires and repair, then route and extract again. The hold margin covers the
 # few picoseconds by which the sign-off extraction reads hold worse than this one.
 set rules $kit_dir/rcx_patterns.rules
