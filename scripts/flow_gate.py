@@ -36,6 +36,7 @@ LEVELS = {
         ],
         "global_route": "grt",
         "detailed_route": ["eco", "route"],
+        "shift_hold": ["SS", "TT", "FF"],
     },
 }
 
@@ -170,6 +171,43 @@ class Gate:
         worst = min(values)
         self.add(key, worst, worst >= 0, source)
 
+    # Shift-mode hold at the register pins of the final layout, from the shift timing of each
+    # corner (flow/xbar/shift_hold.tcl); output ports are left to sign-off, whose timer holds them
+    # against the early arrival at their reference register where the router's takes the late one
+    def check_shift_hold(self):
+        corners = self.config.get("shift_hold")
+        if not corners or self.last != "final":
+            return
+        for corner in corners:
+            key = self.key("final", f"shift_hold_{corner}")
+            path = self.build / "reports" / f"shift_hold_final_{corner}.tsv"
+            text = self.text(path)
+            if text is None:
+                self.missing(key, path, f"the shift-mode hold table of the final layout at {corner}")
+                continue
+            bound = re.search(rf"under {NUMBER} ps", text.split("\n", 1)[0])
+            if not bound:
+                self.missing(key, path, "the table's bound in its first line")
+                continue
+            worst = float(bound.group(1))
+            ports = 0
+            bad = []
+            for line in text.splitlines()[1:]:
+                if not line or line.startswith("#") or line.startswith("endpoint\t"):
+                    continue
+                fields = line.split("\t")
+                if len(fields) != 3 or not re.fullmatch(NUMBER, fields[2]):
+                    bad.append(line)
+                    continue
+                if "/" not in fields[0]:
+                    ports += 1
+                    continue
+                worst = min(worst, float(fields[2]))
+            if bad:
+                self.missing(key, path, f"unparsed line: {bad[0][:80]}")
+                continue
+            self.add(key, worst, worst >= 0, path, f"{ports} output ports left to sign-off")
+
     # Global-route overflow, from the final congestion table of the stage that routes globally
     def check_overflow(self):
         stage = self.config["global_route"]
@@ -274,6 +312,7 @@ class Gate:
         self.check_supply()
         self.check_macros()
         self.check_slack()
+        self.check_shift_hold()
         self.check_overflow()
         self.check_routing()
         self.apply_pending()
@@ -282,7 +321,7 @@ class Gate:
 
 def worse(row, listed):
     """A slack is worse when lower, a count when higher"""
-    if row.key.endswith(("_setup", "_hold")):
+    if row.key.endswith(("_setup", "_hold")) or "_shift_hold_" in row.key:
         return row.figure < listed
     return row.figure > listed
 
