@@ -49,15 +49,19 @@ flow-gate:
 flow-gate-catch:
 	scripts/flow_gate.sh --cases
 
+# A whole sign-off of each level, on eight cores; SIGNOFF_FLAGS += --record writes the figures
+# to runs/signoff.csv
+SIGNOFF_FLAGS ?= -j 8
+
 signoff: signoff-vault_pair signoff-xbar
 
 signoff-vault_pair: vault_pair
-	signoff run signoff/vault_pair.toml
+	signoff run signoff/vault_pair.toml $(SIGNOFF_FLAGS)
 
 # The top reads the partition's abstract, views and GDS, so the partition is built first
 signoff-xbar: vault_pair
 	$(MAKE) --no-print-directory xbar
-	signoff run signoff/xbar.toml
+	signoff run signoff/xbar.toml $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf build/*
