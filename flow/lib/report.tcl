@@ -27,10 +27,14 @@ proc scene_slack {corner delay} {
             set worst $value
         }
     }
+    # One line a failing endpoint: its path group and its slack
     with_output_to_variable text [list report_check_types -scenes $corner $kind -violators -digits 3]
     set total 0.0
-    foreach {- value} [regexp -all -inline {(-[0-9]+\.[0-9]+) \(VIOLATED\)} $text] {
+    foreach {- value} [regexp -all -inline -line {^.*\S\s+(-[0-9]+\.[0-9]+)(?:\s+\(VIOLATED\))?\s*$} $text] {
         set total [expr {$total + $value}]
+    }
+    if {$worst ne "" && $worst < 0 && $total == 0.0} {
+        error "scene_slack: $corner $delay slack $worst with no failing endpoint read"
     }
     return [list $worst $total]
 }
