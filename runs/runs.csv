@@ -70,3 +70,9 @@ xbar_10,xbar,5_1_grt,-32.4,,,20299,,
 xbar_10,xbar,5_2_route,38.3,0.0,4.2,0,70,
 xbar_10,xbar,5_3_eco,39.6,0.0,7.4,0,8,
 xbar_10,xbar,6_final,39.6,0.0,7.4,0,8,
+xbar_11,xbar,5_2_route,38.3,0.0,4.2,0,70,
+xbar_11,xbar,5_3_eco,39.4,0.0,11.9,0,8,
+xbar_11,xbar,6_final,39.4,0.0,11.9,0,8,73318
+xbar_a1,xbar,5_1_grt,-63.5,,6.4,13954,,
+xbar_a1,xbar,5_2_route,-9.7,-9.7,5.3,0,384,
+xbar_a1,xbar,5_3_eco,3.1,0.0,11.6,0,0,
