@@ -17,6 +17,17 @@ library cells) and the 60% budget of the spine destination bits. Verdict:
    PASS  drc          3 of 3 items passed, 1484 s
    SIGNOFF PASS vault_pair: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
+``make signoff SIGNOFF_FLAGS="-j 8 --record"`` on a clean checkout of commit aab692d rebuilt the
+partition from RTL (the same ``6_final.def``, abstract and timing views, byte for byte) and ran
+its whole sign-off again, with the same figures (``runs/signoff.csv`` unchanged). The clean
+checkout has no lock folder beside it, so lock was not applicable there:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1192 s
+   figures: ... power_mw=26.22 period_ns=0.709 setup_slack_ns=0.006144 hold_slack_ns=0.006537 ...
+   SIGNOFF PASS vault_pair: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+
 =====================================  ===============  ===============  ===============
 figure                                 SS               TT               FF
 =====================================  ===============  ===============  ===============

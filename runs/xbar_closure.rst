@@ -7,8 +7,8 @@ xbar_8 and xbar_9 whose misses decided the last changes, and the whole sign-off 
 the top's current layout (``make xbar`` at its default six threads, on the partition's
 sign-off build of ``runs/vault_pair_signoff.rst``). A fresh clone's CI run (all eleven steps
 pass, 1,869 s) rebuilt xbar_10 at the same flow figures (setup +39.6 ps, hold +7.4 ps, 20,299
-tracks over the adjusted capacity, 8 router violations), although its partition came out
-different (see below).
+tracks over the adjusted capacity, 8 router violations) on the same partition (see below). The
+shift-mode hold misses of xbar_10 were closed in run xbar_11 (``runs/xbar_shift_hold.rst``).
 
 Congestion over the partition row
 ---------------------------------
@@ -147,11 +147,12 @@ mismatch), with the partition's four chains inside each; the shift balance broug
 Reproducibility
 ---------------
 
-The partition that was signed off was placed by a rebuild at four threads, and only its later
-stages were rebuilt at the default six after the budget change. A clean build, as CI and
-``make signoff`` make it, places at six threads and gives another layout: its flow reads
-+4.2 ps setup and +5.6 ps hold against +5.3 and +7.9 for the signed-off one. That layout has not
-been through sign-off. The top built on it in CI gave the same flow figures as xbar_10.
+A clean build of the partition, as CI and ``make signoff`` make it, gives the signed-off layout
+byte for byte: the fresh clone of the CI run and the clean checkout of the later ``make signoff``
+both wrote the same ``6_final.def``, abstract and three timing views as the build that was signed
+off (flow +5.3 ps setup, +7.9 ps hold). An earlier version of this record read +4.2 and +5.6 ps
+for the clean build; those figures came from the flow gate's own test case, a synthetic build
+that the gate is run on to see it fail, and not from the partition.
 
 Whole sign-off of xbar_10
 -------------------------
