@@ -67,8 +67,9 @@ and the four-state reset simulation passes on both levels.
        the partition's tree: about 550 ps against 419 ps.
      - high
      - Vault pins registered in the top's south strip, one vault cycle each way.
-     - top sign-off timing of the ``vault*`` budgets, flat timing
-     - open
+     - top sign-off timing of the ``vault*`` budgets (whole sign-off of run xbar_11), flat timing
+       of run xbar_11 (functional mode passes at SS, TT and FF)
+     - closed
    * - 7
      - A tag compare, select and 256-bit fanout take about 234 ps against the partition's 180 ps
        of logic in its 248 ps share.
@@ -81,15 +82,15 @@ and the four-state reset simulation passes on both levels.
      - A committed write pointer that jumps by a whole packet changes several Gray bits at once.
      - high
      - The writer counts complete packets in a Gray counter that steps by at most one.
-     - ``test=workload`` with one-flit streams, crossing check
-     - open
+     - ``test=workload`` with one-flit streams, crossing check (whole sign-off of both levels)
+     - closed
    * - 9
      - A vault-queue pointer stepping 2, 3, 4 with bit 0 on a 780 ps path and bit 2 on 40 ps is
        briefly read as 5 under an 800 ps bound.
      - medium
      - Every Gray bus bounded by the smaller period, its bits placed together.
-     - early and full sign-off timing of the bounds
-     - open
+     - early and full sign-off timing of the bounds (whole sign-off of run xbar_11)
+     - closed
    * - 10
      - One link's four input-buffer SRAMs stacked need 134 um against a 130 um band and block
        M1 to M4 over the spine's start.
@@ -181,8 +182,9 @@ and the four-state reset simulation passes on both levels.
      - medium
      - Strip sinks balanced to the partition's VCLK latency from its abstract, skew measured
        across both levels.
-     - clock tree of ``xbar``, VCLK skew across strip and partition, flat timing at FF
-     - open
+     - clock tree of ``xbar``, VCLK skew across strip and partition (51.9 ps at SS on run
+       xbar_11, and 46.6 ps flat), flat timing at FF (functional hold +7.8 ps)
+     - closed
    * - 22
      - The row of eight partitions leaves 8.2 um of the top's width. A 64 um core inside 2 um
        margins makes the row 572 um against 548 um, and the kit's default 10 um macro halo makes

@@ -15,3 +15,19 @@ vault_pair,setup_slack_ns,0.006144
 vault_pair,synth_cells,16082
 vault_pair,timed_endpoints,12935
 vault_pair,wire_length_um,153962
+xbar,bench_contention_min_share_pct,25
+xbar,bench_latency_worst_ps,25022
+xbar,bench_link_beats_pct,100
+xbar,cell_area_um2,10354.5
+xbar,core_area_um2,135491
+xbar,die_area_um2,137183
+xbar,excepted_endpoints,1080
+xbar,exceptions,23
+xbar,hold_slack_ns,0.008428
+xbar,max_delays_ns,12.575
+xbar,period_ns,0.709
+xbar,power_mw,407.36
+xbar,setup_slack_ns,0.042978
+xbar,synth_cells,42450
+xbar,timed_endpoints,68830
+xbar,wire_length_um,1.70121e+06

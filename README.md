@@ -6,7 +6,7 @@ hand them to the vault controllers, with the source link written into each heade
 regenerated. It is built in ASAP7 at 1.41 GHz as two levels: the top `xbar` and the partition
 `vault_pair`, which is placed eight times along the south edge and holds two vault ports each.
 
-![Routed top level, run xbar_10](doc/img/xbar_route.png)
+![Routed top level, run xbar_11](doc/img/xbar_route.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and [doc/integration.rst](doc/integration.rst) says what
@@ -15,36 +15,42 @@ protocol model [doc/model.rst](doc/model.rst).
 
 ## Status
 
-The partition `vault_pair` is signed off (SIGNOFF PASS, `runs/vault_pair_signoff.rst`). The
-top `xbar` has had a whole sign-off run on run xbar_10 and is **not signed off**
-(`runs/xbar_closure.rst`); every miss stands in `signoff/pending` with its figure. The RTL was
+Both levels are signed off: one `make signoff` on a clean checkout of commit 96938d7 built both
+levels from RTL and gave SIGNOFF PASS for the partition `vault_pair` and for the top `xbar`, in
+both modes (`func` and `shift`) at SS, TT and FF, with the lock compared (records "Both levels:
+whole sign-off from one make signoff" and "vault_pair: whole sign-off" in `runs/`). The RTL was
 frozen at commit 1bb592b; one change followed, with its reason (see the specification's RTL
 freeze section).
 
-On xbar_10 the top's sign-off run passed every check that had reported when this was written
-(function, logic, crossings, placement, grid, power, IR, DRC, LVS, electrical) except shift-mode
-hold; its routing, clock, constraint and level checks had not reported. CI (`make ci`) passes all
-eleven steps on a fresh clone. The signed-off partition was placed at four threads; a clean
-build at the default six gives another partition layout (flow +4.2 ps setup, +5.6 ps hold) that
-has not been signed off, so `make signoff` on a clean checkout has not been run through.
+The top's layout is run xbar_11: the routed repair stage pads the shift-mode hold misses of
+xbar_10 with delay cells (record "xbar: shift-mode hold"). Open items, each in
+`signoff/pending` with its figure, none of them a sign-off check: flat timing misses shift hold
+inside the partitions by 70.4 ps, where the top's shift trees reach a partition's three clock
+pins at different times (record "Flat timing across the hierarchy"); trials that pad the
+partition's crossings for that skew closed the partition's side but their rebuilt top missed
+functional setup, so none is taken (record "Shift hold inside the partitions: trials"); the
+router reports 8 violations at the partitions' pin band, which sign-off's routing and DRC checks
+pass; the top's first global route exceeds its adjusted capacity; and the locked cell limits are
+twice the specification's plan. CI (`make ci`) passes all eleven steps on a fresh clone of
+96938d7 with an empty HOME (2,185 s).
 
 | target (specification) | vault_pair | xbar | run |
 |---|---|---|---|
-| setup, func, SS / TT / FF | +6.1 / +47.6 / +73.0 ps | +39.6 ps SS, +149.9 ps FF (flow); flat +31.4 / +142.9 / +176.6 ps | vault_pair sign-off; xbar_10, flat timing |
-| hold, func, SS / TT / FF | +17.8 / +11.2 / +7.8 ps | sign-off passes; flat +17.8 / +11.2 / +6.0 ps | sign-off; flat timing |
-| hold, shift, SS / TT / FF | +16.8 / +11.0 / +6.5 ps | **-97.3 / -76.0 / -67.4 ps** (open) | sign-off |
-| setup, shift | over +2,265 ps | passes; flat over +3,947 ps | sign-off; flat timing |
-| hold buffers under 7% of cell area | 3.96% | 2.45% | flow checks |
-| SLVT at most 35% of cells | 30.36% | 30.30% | flow checks |
-| CCLK skew 120 ps, insertion 650 ps (top: partitions counted from their views) | 10.0 ps, 164.4 ps (SS) | 72.2 ps, 480.0 ps (SS) | clock checks |
-| LCLK, VCLK skew 60 ps, insertion 380 ps | VCLK 46.3 ps, 167.6 ps (SS) | LCLK 19.4 ps, 273.1 ps; VCLK 51.9 ps, 237.9 ps (SS) | clock checks |
-| static IR drop (1% partition, 2% top) | 0.58% | passes (2% limit) | sign-off |
+| setup, func, SS / TT / FF | +6.1 / +47.6 / +73.0 ps | +43.0 / +145.0 / +200.6 ps; flat +31.4 / +142.2 / +175.9 ps | sign-off; xbar_11, flat timing |
+| hold, func, SS / TT / FF | +17.8 / +11.2 / +7.8 ps | +24.3 / +16.5 / +11.4 ps; flat +17.8 / +11.2 / +7.8 ps | sign-off; flat timing |
+| hold, shift, SS / TT / FF | +16.8 / +11.0 / +6.5 ps | +22.4 / +16.5 / +8.4 ps; **flat -70.4 / -68.0 / -67.2 ps** (open, inside the partitions) | sign-off; flat timing |
+| setup, shift | over +2,265 ps | over +3,959 ps; flat over +3,950 ps | sign-off; flat timing |
+| hold buffers under 7% of cell area | 3.96% | 2.89% | flow checks, xbar_11 |
+| SLVT at most 35% of cells | 30.36% | 30.00% | flow checks, xbar_11 |
+| CCLK skew 120 ps, insertion 650 ps (top: partitions counted from their views) | 10.0 ps, 164.4 ps (SS) | 72.4 ps, 480.0 ps (SS); flat 68.3 ps, 478.5 ps | clock checks, flat timing |
+| LCLK, VCLK skew 60 ps, insertion 380 ps | VCLK 46.3 ps, 167.6 ps (SS) | LCLK 19.4 ps, 273.1 ps; VCLK 51.9 ps, 237.9 ps (SS) | clock checks, xbar_11 |
+| static IR drop (1% partition, 2% top) | 0.58% | 1.25% VDD, 1.47% VSS | sign-off |
 | starting utilization 63% / 56% | 63.0% | 55.9% | floorplan checks |
 | cells (plan 30,000 a partition, 32,000 top) | 16,082 | 42,474 | synthesis |
 | link rate, one beat per link clock | 100% | 100% | bench, workload |
 | coverage 90% of lines and branches; mutants 85% / 70% | 100% / 99.27%; 90% / 90% | passes; mutants pass | sign-off |
 | DRC, LVS | pass, pass | pass (deck on 287 of 1,431 windows), pass | sign-off |
-| router violations | 0 | 8 (one a partition, at its pin band) | flow gate |
+| router violations | 0 | 8 (one a partition, at its pin band; sign-off's routing check passes) | flow gate |
 
 Flat timing across both levels is recorded in `runs/flat_timing.rst`.
 
