@@ -84,7 +84,11 @@ these paths alone: the top times the partition by its view, which holds no path 
 its clock pins. The next fix is at the top's clock stage, which should balance the shift
 arrival at each partition's three clock pins; the other way is to give the partition's shift
 constraints the top's arrival spread, so that its routed repair pads these synchronizers. The
-miss stands in ``signoff/pending`` (``flat_timing``).
+miss stands in ``signoff/pending`` (``flat_timing``). Both ways were tried (record "Shift hold
+inside the partitions: trials"): the first holds at one corner only, and the second closed the
+partition's endpoints flat but its rebuilt top missed functional setup, so neither is taken. A
+flat session at FF of the clean checkout's rebuild of xbar_11 (record "Both levels: whole
+sign-off from one make signoff") read the same -67.2 ps.
 
 Clock skew and insertion
 ------------------------

@@ -76,3 +76,8 @@ xbar_11,xbar,6_final,39.4,0.0,11.9,0,8,73318
 xbar_a1,xbar,5_1_grt,-63.5,,6.4,13954,,
 xbar_a1,xbar,5_2_route,-9.7,-9.7,5.3,0,384,
 xbar_a1,xbar,5_3_eco,3.1,0.0,11.6,0,0,
+vault_pair_7,vault_pair,5_3_eco,4.9,0.0,7.9,,,
+vault_pair_8,vault_pair,5_3_eco,-84.5,-447.4,7.9,,,
+vault_pair_9,vault_pair,5_3_eco,2.5,0.0,7.9,,,
+xbar_12,xbar,5_3_eco,37.2,0.0,12.0,,,
+xbar_13,xbar,5_3_eco,-20.7,-52.2,12.0,,8,
