@@ -11,7 +11,8 @@ xbar_11, and the miss stays in ``signoff/pending``
 (``flat_timing``). The flow changes of the last trial are kept as ``runs/flat_shift_skew.patch``, which
 applies to commit 96938d7 with ``git apply``; ``make vault_pair xbar`` and ``make flat-timing
 FLAT_TOP_SIGNOFF=`` then rebuild runs vault_pair_9 and xbar_13 and their flat timing; the earlier trials differ
-from it in the allowances and in the changes named below.
+from it in the allowances and in the changes named below. A clean clone of 96938d7 with the
+patch applied rebuilt both levels' ``6_final.def`` and the partition's abstract byte for byte.
 
 Where the arrivals differ
 -------------------------
