@@ -52,7 +52,7 @@ twice the specification's plan. CI (`make ci`) passes all eleven steps on a fres
 | DRC, LVS | pass, pass | pass (deck on 287 of 1,431 windows), pass | sign-off |
 | router violations | 0 | 8 (one a partition, at its pin band; sign-off's routing check passes) | flow gate |
 
-Flat timing across both levels is recorded in `runs/flat_timing.rst`.
+Flat timing across both levels is recorded in "Flat timing across the hierarchy", and the trials on its shift-mode miss in "Shift hold inside the partitions: trials" (both in `runs/`).
 
 ## Building
 
