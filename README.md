@@ -31,8 +31,8 @@ partition's crossings for that skew closed the partition's side but their rebuil
 functional setup, so none is taken (record "Shift hold inside the partitions: trials"); the
 router reports 8 violations at the partitions' pin band, which sign-off's routing and DRC checks
 pass; the top's first global route exceeds its adjusted capacity; and the locked cell limits are
-twice the specification's plan. CI (`make ci`) passes all eleven steps on a fresh clone of
-96938d7 with an empty HOME (2,185 s).
+twice the specification's plan. CI (`make ci`) passes all eleven steps on a fresh clone with an
+empty HOME, of 96938d7 (2,185 s) and of 4cd74be, which adds only records (1,942 s).
 
 | target (specification) | vault_pair | xbar | run |
 |---|---|---|---|
