@@ -2,54 +2,323 @@ Integration notes
 =================
 
 Rawanga-XBAR is delivered as one hard block, ``xbar``, with its eight ``vault_pair`` partitions
-inside. Its outline is a 2:1 rectangle with a notch at the north-east corner, 30% of the width by
-25% of the height, for the die's test and thermal-sensor controller. The link PHYs must stand
-against its west edge, the vault controllers along its south edge, and the test controller in the
-notch. The hand-off contains GDS, an abstract LEF, Liberty views, the netlist, SPEF and the SDC for
-each mode, built by ``make``.
+inside. Its outline is a 2:1 rectangle of 523.8 x 261.9 um with a notch at the north-east
+corner for the die's test and thermal-sensor controller. The link PHYs must stand against its
+west edge, the vault controllers along its south edge and the test controller in the notch. You
+supply every clock and reset from outside, and power from above over the whole block.
 
-Clocks and resets
------------------
+Both levels pass sign-off in both modes (``func`` and ``shift``) at SS, TT and FF. The figures
+below are those of the latest whole sign-off (record "Both levels: whole sign-off from one make
+signoff", run of commit 96938d7), and they will be replaced by those of the release run. That
+run rebuilt the top's layout of run xbar_11, so figures that the sign-off does not report are
+taken from other records of xbar_11, each named where it is used. Flat timing of both levels
+together still misses shift-mode hold inside the partitions (see Known limits and open items).
 
-.. list-table:: Clocks you provide
+Pins
+----
+
+Signal pins are 0.3 um long and end on the die edge, except the test pins, which end 0.1 um
+inside the notch's edges. Coordinates are in um from the die's south-west corner, in the
+signed-off layout.
+
+.. list-table:: Pins by edge
    :header-rows: 1
-   :widths: 20 14 12 54
+   :widths: 18 30 8 10 34
 
-   * - port
-     - frequency
+   * - edge
+     - pins
+     - layer
+     - pitch
+     - place
+   * - west
+     - ``link<L>_valid``, ``link<L>_start``, ``link<L>_data``, ``link<L>_token_count``,
+       ``lclk<L>``, ``lrst<L>_n`` (1,052)
+     - M4
+     - 0.096 um
+     - each link in its own quarter of the edge above the partition row, link 0 northmost
+       (y 231.6 to 256.7 for link 0, 136.7 to 161.8 for link 3)
+   * - south
+     - ``vault<V>_flit``, ``vault<V>_valid``, ``vault<V>_ready``, ``vault<V>_credit``,
+       ``vclk<P>``, ``vrst<P>_n`` (264 a partition)
+     - M5
+     - 0.192 um
+     - within partition P's span, port 2P west of ``vclk<P>`` and ``vrst<P>_n`` and port
+       2P+1 east of them (x 17.3 to 67.8 for partition 0, then 62.64 um further a partition)
+   * - north
+     - ``cclk``, ``crst_n``, ``rclk``, ``rrst_n``, ``ring_in_*``, ``ring_out_*``,
+       ``ring_ready`` (91)
+     - M5
+     - 0.192 um
+     - x 253.3 to 270.5, with ``cclk`` at the die's centre line (x 261.9)
+   * - notch, south edge
+     - ``sclk``, ``test_mode``, ``scan_en``, ``scan_in[7:0]`` (11)
+     - M5
+     - 0.96 um
+     - x 376.7 to 386.3, at y 196.56
+   * - notch, west edge
+     - ``scan_out[7:0]`` (8)
+     - M4
+     - 0.96 um
+     - y 206.6 to 213.3, at x 366.66
+   * - whole area
+     - ``VDD``, ``VSS``
+     - M7
+     - 10.8 um
+     - straps over the whole block (see Power)
+
+Each link's clock and reset stand in the middle of its data pins, so that your link clock can
+be routed with the beats. The link, vault and ring ports are specified in :ref:`interface`.
+
+Clocks
+------
+
+Every clock is asynchronous to every other. Each pin drives its own tree from a clock mux that
+selects ``sclk`` in test mode. The figures below are from flat timing of run xbar_11 with the
+partitions' netlists and parasitics (record "Flat timing across the hierarchy"). Latency is
+taken from the clock pin to every register clock pin of both levels, midway between early and
+late, with clock gates and SRAMs left out. Insertion is the latest of these.
+
+.. list-table:: Clocks at their pins
+   :header-rows: 1
+   :widths: 13 16 10 10 13 13 25
+
+   * - clock
+     - pin
      - edge
-     - notes
-   * - ``cclk``
-     - 1.41 GHz
+     - period
+     - skew SS (FF)
+     - insertion SS (FF)
+     - limit (skew, insertion)
+   * - CCLK
+     - ``cclk``
      - north
-     - enters near the middle of the north edge, west of the notch
-   * - ``lclk0`` to ``lclk3``
-     - 937.5 MHz
+     - 709 ps
+     - 68.3 (42.9) ps
+     - 478.5 (309.3) ps
+     - 120 ps, 650 ps
+   * - LCLK0 to LCLK3
+     - ``lclk0`` to ``lclk3``
      - west
-     - the PHY's clock, the one its beats and tokens are timed against
-   * - ``vclk0`` to ``vclk7``
-     - 1.25 GHz
+     - 1066 ps
+     - 19.4 ps
+     - 277.3 ps
+     - 60 ps, 380 ps
+   * - VCLK0 to VCLK7
+     - ``vclk0`` to ``vclk7``
      - south
-     - under its partition, the clock of the two controllers of that partition
-   * - ``rclk``
-     - 100 MHz
+     - 800 ps
+     - 46.6 (37.4) ps
+     - 233.3 (151.1) ps
+     - 60 ps, 380 ps
+   * - RCLK
+     - ``rclk``
      - north
-     - the clock of the ring requester
-   * - ``sclk``
-     - 100 MHz
+     - 10 ns
+     - 28.4 ps
+     - 317.3 ps
+     - none
+   * - SCLK
+     - ``sclk``
      - notch
-     - scan shift only
+     - 10 ns
+     - 110.3 (98.5) ps
+     - 743.6 (434.6) ps
+     - none
 
-All clocks may be mutually asynchronous. Every clock must run while its reset is asserted, and
-``lclk``, ``vclk`` and ``cclk`` must run whenever the ring reads a counter in their domain,
-because the ring waits for the counter's handshake.
+The link and ring clocks were read at SS only in that run. Every port budget counts from the
+mean arrival of its clock at the block's registers behind the port, not from the pin, so you must
+bring the PHY's or the controller's clock to that arrival within your own margin. The functional
+clocks' mean arrivals at the top's registers are not recorded, and the insertion figures above
+bound them.
 
-Each reset is active low, asynchronous at the pin and synchronized inside. Hold it for at least 8
-cycles of its own clock. At power-up assert all resets together for at least 8.6 ns (8 LCLK
-cycles), and ``rrst_n`` for at least 80 ns. The ring's requester must share ``rrst_n``. After that you may reset any domain alone at any time.
-The link reset must also reset that link's PHY, and a vault reset must also reset the two vault
-controllers of that partition, because the crossbar restarts their tokens and credits from zero.
-What each reset does is given in :ref:`spec-resets`.
+Every clock must run while its reset is asserted. ``cclk``, ``lclk<L>`` and ``vclk<P>`` must also
+run whenever the ring reads a counter in their domain, because the ring node waits for the
+counter's handshake.
+
+Resets
+------
+
+Each reset pin is active low, asynchronous at the pin and synchronized inside by two flops of
+its own clock, so its release needs no timing against the clock. Hold each reset for at least 8
+cycles of its own clock, with that clock running. At power-up assert all of them together, for
+at least 8.6 ns (8 LCLK cycles) on the core, link and vault resets and 80 ns on ``rrst_n``. After
+that you may reset any domain alone at any time.
+
+.. list-table:: A reset of one domain alone
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - reset
+     - minimum
+     - what the ports do
+   * - ``crst_n``
+     - 8 CCLK, 5.7 ns
+     - Link ports keep taking beats and returning tokens. A packet whose header arrives before
+       the core side runs again is dropped whole. Vault ports keep sending the packets already
+       in their queues. A vault port takes new packets again 16 core cycles after both sides of
+       its queue run.
+   * - ``lrst<L>_n``
+     - 8 LCLK, 8.6 ns
+     - Reset the PHY with it, because it then holds no tokens. The packet being received is
+       lost. ``link<L>_token_count`` stays 0 until both sides run. The first tokens appear
+       within 48 LCLK cycles if the core side holds no packets of the link, or else once it
+       has delivered those it holds.
+   * - ``vrst<P>_n``
+     - 8 VCLK, 6.4 ns
+     - Reset the partition's two controllers with it, because the ports then hold no credits.
+       ``vault<V>_valid`` and ``vault<V>_ready`` fall on both ports and a packet partly sent is
+       lost. ``vault<V>_ready`` rises within 8 VCLK cycles of the release.
+   * - ``rrst_n``
+     - 8 RCLK, 80 ns
+     - A word on the ring is lost and ``ring_ready`` is low. Counters keep counting.
+       ``ring_ready`` rises within 8 RCLK cycles of the release.
+
+With ``test_mode`` high every synchronized reset follows its pin. The full rules are in
+:ref:`spec-resets`, and the outcome at the ports in the interface's reset tables.
+
+Port budgets
+------------
+
+A budget is the part of the clock period taken outside the block, as input or output delay. The
+minimum delay is 0 on every port, so your side must hold each input until the clock edge that
+samples it.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+   :widths: 30 14 10 14 14 18
+
+   * - ports
+     - clock
+     - edge
+     - input
+     - output
+     - other side
+   * - ``link<L>_valid``, ``link<L>_start``, ``link<L>_data`` in, ``link<L>_token_count`` out
+     - LCLK L
+     - west
+     - 430 ps
+     - 430 ps
+     - the PHY
+   * - ``vault<V>_credit`` in, ``vault<V>_valid``, ``vault<V>_flit``, ``vault<V>_ready`` out
+     - VCLK V/2
+     - south
+     - 360 ps
+     - 360 ps
+     - the controller
+   * - ``ring_in_*`` in, ``ring_out_*``, ``ring_ready`` out
+     - RCLK
+     - north
+     - 5 ns
+     - 5 ns
+     - the ring requester
+   * - ``scan_out``
+     - CCLK
+     - notch
+     -
+     - 354.5 ps
+     - the test controller
+   * - resets
+     - none
+     -
+     - asynchronous
+     -
+     -
+
+In functional mode ``test_mode``, ``scan_en`` and ``scan_in`` must be held low. The constraints
+take them as constant, so nothing times them.
+
+.. list-table:: Shift mode
+   :header-rows: 1
+   :widths: 46 14 20 20
+
+   * - ports
+     - clock
+     - input
+     - output
+   * - ``scan_in`` and every functional input, resets included
+     - SCLK
+     - 5 ns
+     -
+   * - ``scan_out`` and every functional output
+     - SCLK
+     -
+     - 5 ns
+   * - ``test_mode``, ``scan_en``
+     - static
+     - held high
+     -
+
+Scan shift
+----------
+
+With ``test_mode`` high, the clock mux at each of the fourteen clock roots selects ``sclk``, so
+SCLK reaches every tree through the muxes and no functional clock is needed. The block has
+eight chains, from ``scan_in[c]`` to ``scan_out[c]``. Each chain takes in turn part of one link's
+receive flops, the four chains of ``u_pair<c>``, part of the ring flops, the vault strip of
+partition c and part of the core flops. A lockup latch stands at each of the chain's three
+changes of clock domain at the top. Inside a partition its chains follow each other without
+one.
+
+The test controller must keep to this timing:
+
+* Set ``test_mode`` and ``scan_en`` before the first shift edge and hold them through the shift.
+* Drive ``scan_in`` and hold every functional input (link, vault credit, ring and resets) through
+  the shift, and change them only on the falling edge of SCLK, 5 ns after the rising edge. Both
+  edges count from the clock pin's mean arrival at the registers, the reference of every shift
+  budget.
+* Sample ``scan_out`` on the rising edge of SCLK.
+
+The shift constraints of run xbar_11 time the held inputs with a minimum delay of 0, as if they
+could change on the rising edge, so a change on the falling edge leaves them more hold margin
+than sign-off checked. Capture (``scan_en`` low with ``test_mode`` high) is not a timed mode.
+
+Shift window inside the partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the top SCLK reaches each partition's three clock pins (``cclk``, ``vclk``, ``rclk``) through
+three clock muxes and trees, so the three pins do not see it at the same time. In shift the
+crossings between a partition's core, vault and ring registers are hold paths of one clock.
+The arrival at the three pins is therefore held to a window between each pair of pins at SS, TT
+and FF. The partition's shift constraints carry this window, so that its repair closes hold on
+every crossing for any arrival inside it, and the top's clock check holds every copy's pins to
+it. Each entry is how much later SCLK may reach the capturing pin than the launching pin.
+
+.. list-table:: Shift window between a partition's clock pins (ps)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - launching pin to capturing pin
+     - SS
+     - TT
+     - FF
+   * - vault to ring
+     - 180
+     - 165
+     - 170
+   * - core to ring
+     - 150
+     - 115
+     - 95
+   * - vault to core
+     - 70
+     - 85
+     - 120
+   * - core to vault
+     - 100
+     - 60
+     - 45
+   * - ring to vault
+     - 35
+     - 35
+     - 35
+   * - ring to core
+     - 35
+     - 35
+     - 50
+
+These values are the allowances of trial run vault_pair_9 (record "Shift hold inside the
+partitions: trials"). The window lies inside the block and asks nothing of you beyond SCLK at
+the ``sclk`` pin.
 
 PHY obligations
 ---------------
@@ -58,7 +327,6 @@ PHY obligations
   cycle. Hold no tokens after a link reset.
 * Start every packet in the low flit of a beat with ``link<L>_start`` high.
 * Fill the high flit of an odd packet's last beat with a null flit (any value).
-* Meet 430 ps of input and output delay on LCLK at the west edge.
 
 A beat sent without a token is dropped and counted as an error. A damaged length field costs
 only its own packet, because the next start flag reframes the link.
@@ -71,7 +339,6 @@ Vault-controller obligations
 * Return one credit per freed entry by pulsing ``vault<V>_credit``, only while
   ``vault<V>_ready`` is high. After a vault reset send one credit per entry once
   ``vault<V>_ready`` has risen.
-* Meet 360 ps of input and output delay on VCLK at the south edge, within the partition's span.
 
 A packet with an ingress error arrives with its CRC inverted, and you should treat it as you
 treat a packet with a CRC error on the link.
@@ -80,44 +347,100 @@ Ring requester
 --------------
 
 Present one word at a time, for one RCLK cycle while ``ring_ready`` is high, and wait for it on
-``ring_out_valid`` before presenting the next. If ``ring_ready`` falls while a word is out, the word
-is lost, so present it again once ``ring_ready`` is high. The ring word and the registers are in
-:ref:`interface`.
-
-Scan
-----
-
-With ``test_mode`` high every clock root takes ``sclk`` and every reset follows its pin. The
-eight chains run from ``scan_in`` to ``scan_out``, and every chain segment ends in a lockup latch
-on its last flip-flop's clock, so a chain may hop between clock trees of any depth. Keep
-``scan_en`` and ``scan_in`` low and ``test_mode`` static in functional operation. Only shift is
-timed, at 100 MHz.
-
-Partition abstracts
--------------------
-
-The top is built against an abstract of ``vault_pair``: its LEF (outline, pins on M3 and M5 at the
-north and south edges, supply pins on M6, obstructions up to M6) and its Liberty view for each
-corner, whose timing arcs include the delay of its own CCLK, VCLK and RCLK trees. The outline must
-stay at most 64.0 um wide, or the row of eight no longer fits (see :ref:`spec-floorplan`). The top
-balances its CCLK tree and the strip's VCLK sinks against the latencies in the abstract, so a
-partition rebuilt with another tree needs the top's clock tree rebuilt too.
+``ring_out_valid`` before presenting the next. If ``ring_ready`` falls while a word is out, the
+word is lost, so present it again once ``ring_ready`` is high. The ring word and the registers
+are in :ref:`interface`.
 
 Power
 -----
 
-The block's supply pins are the top's M7 straps. Connect them from above over the whole area, so
-that the 3% static IR-drop limit per rail is left to the block, 2% at the top and 1% in
-each partition. The SRAMs alone draw 108.8 mW (32 mW in the input buffers and 9.6 mW in each
-partition's queues). The logic's power is not yet measured and will be given from the workload
-run's activity.
+The supply nets are ``VDD`` and ``VSS``. The top's grid ends in M7 straps, 0.544 um wide, one
+``VDD`` and ``VSS`` pair every 10.8 um, and these are the block's supply pins. Below them the
+grid has M6 and M5 straps at 5.4 um, M5 straps at 1.08 um over the SRAMs, and M1 and M2 rails.
+Each partition's own grid ends in M6 straps at 5.4 um, which the top joins to its M7 straps. The block routes no
+signal above M7, so connect your grid from M8 down onto the M7 straps over the whole area.
 
-Floorplan at the die
---------------------
+The static IR-drop limit is 3% per rail in all, shared between the levels because their drops
+add: 2% at the top (14 mV at 0.7 V) and 1% in a partition (7 mV). Sign-off feeds each net at its
+M7 pins, so the drop in your own grid above them is not part of the block's share.
 
-The four link ports, with their clocks and resets, lie on the northern 130 um of the west edge,
-link 0 northmost. Each partition's vault clock, reset and two vault ports lie on the south edge
-within the partition's own span. ``cclk``, ``crst_n``, ``rclk``, ``rrst_n`` and the ring lie on
-the north edge west of the notch, and the test ports on the notch's two edges.
+.. list-table:: Power and static IR drop
+   :header-rows: 1
+   :widths: 28 24 24 24
 
-Nothing of the block lies in the notch, and its abstract marks the notch as outside the block.
+   * - figure
+     - ``xbar``
+     - ``vault_pair``
+     - limit
+   * - power at TT (estimate)
+     - 407.4 mW
+     - 26.2 mW
+     -
+   * - static IR drop
+     - 1.25% on VDD, 1.47% on VSS
+     - 0.58% (4.0 mV)
+     - 2%, 1%
+
+The top's figure is the whole block, with each partition counted at its own 26.2 mW, of which its
+eight SRAMs take 20.2 mW (record "vault_pair: whole sign-off"). The activity comes from the
+testbench's ``workload`` run (all four links at one beat per link clock, random packets to
+random vaults), which sign-off simulates on the final netlist with extracted parasitics and CCLK
+at 1.41 GHz. The whole run counts, and the records give neither its length nor its toggle rates.
+The power figures rest on the SRAMs' typical-only Liberty views and the specification's 2.0 mW
+per 128x64 and 1.2 mW per 64x64 SRAM on top of them, so they are estimates. The worst drops of
+the two levels add up to 2.05% against the 3%.
+
+Notch for the test and thermal-sensor controller
+------------------------------------------------
+
+The notch takes the die's north-east corner from x = 366.66 um and y = 196.56 um, about 30% of
+the width and 25% of the height (157.1 x 65.3 um). The block's outline is a polygon without it.
+No row, cell, pin or wire of the block lies in the notch. The test pins stand on its two edges,
+facing the controller: ``sclk``, ``test_mode``, ``scan_en`` and ``scan_in`` on its south edge,
+and ``scan_out`` on its west edge. Below the notch the block carries the whole spine of the four
+links in the 63 um band between the partition row and the notch (record "xbar: floorplan at 56%
+starting utilization"), so keep the controller and its wiring inside the notch.
+
+Known limits and open items
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 30 34
+
+   * - item
+     - figure
+     - run or record
+   * - Shift-mode hold inside the partitions, timed flat. The three clock pins of each copy see
+       SCLK at different times, which the window above is to bound.
+     - -70.4 / -68.0 / -67.2 ps at SS / TT / FF
+     - run xbar_11, record "Flat timing across the hierarchy"
+   * - Trials on that miss. The partition of run vault_pair_9 passes flat at every corner, but
+       the top rebuilt on it misses functional setup, so neither is taken.
+     - partition +21.8 / +13.6 / +7.8 ps, top setup -20.7 ps at SS in the flow
+     - runs vault_pair_9 and xbar_13, record "Shift hold inside the partitions: trials"
+   * - Router markers at the partitions' pin band, one a partition. Sign-off's routing and DRC
+       checks pass on the same layout.
+     - 8
+     - run xbar_11, record "xbar: shift-mode hold"
+   * - First global route over its adjusted capacity. Every edge still has free tracks.
+     - 20,299 tracks on 18,171 gcell edges
+     - runs xbar_10 and xbar_11, record "xbar: routing closure and first whole sign-off"
+   * - The DRC deck runs on the windows that sign-off picks.
+     - 287 of 1,431 windows
+     - record "Both levels: whole sign-off from one make signoff"
+   * - The SRAMs have a typical-only Liberty view, so their paths carry a 10% derate and every
+       figure through them is an estimate.
+     -
+     -
+   * - The top's own sign-off times each partition from its timing view. Flat timing of both
+       levels stands in for the paths across the boundary.
+     -
+     - record "Flat timing across the hierarchy"
+   * - Recovery, removal and pulse width are not judged by flat timing.
+     -
+     - record "Flat timing across the hierarchy"
+   * - The shift window is not yet in a signed-off layout, and no run has timed the partitions'
+       pins against it.
+     -
+     -
