@@ -155,8 +155,7 @@ that you may reset any domain alone at any time.
      - 8 CCLK, 5.7 ns
      - Link ports keep taking beats and returning tokens. A packet whose header arrives before
        the core side runs again is dropped whole. Vault ports keep sending the packets already
-       in their queues. A vault port takes new packets again 16 core cycles after both sides of
-       its queue run.
+       in their queues and keep counting credits. Counters on CCLK read 0.
    * - ``lrst<L>_n``
      - 8 LCLK, 8.6 ns
      - Reset the PHY with it, because it then holds no tokens. The packet being received is
@@ -181,7 +180,7 @@ Port budgets
 
 A budget is the part of the clock period taken outside the block, as input or output delay. The
 minimum delay is 0 on every port, so your side must hold each input until the clock edge that
-samples it.
+samples it, and the block's outputs change no earlier than the edge that launches them.
 
 .. list-table:: Functional mode
    :header-rows: 1
@@ -357,8 +356,9 @@ Power
 The supply nets are ``VDD`` and ``VSS``. The top's grid ends in M7 straps, 0.544 um wide, one
 ``VDD`` and ``VSS`` pair every 10.8 um, and these are the block's supply pins. Below them the
 grid has M6 and M5 straps at 5.4 um, M5 straps at 1.08 um over the SRAMs, and M1 and M2 rails.
-Each partition's own grid ends in M6 straps at 5.4 um, which the top joins to its M7 straps. The block routes no
-signal above M7, so connect your grid from M8 down onto the M7 straps over the whole area.
+Each partition's own grid ends in M6 straps at 5.4 um, which the top joins to its M7 straps. The
+block routes no signal above M7, so connect your grid from M8 down onto the M7 straps over the
+whole area.
 
 The static IR-drop limit is 3% per rail in all, shared between the levels because their drops
 add: 2% at the top (14 mV at 0.7 V) and 1% in a partition (7 mV). Sign-off feeds each net at its
@@ -416,8 +416,9 @@ Known limits and open items
      - -70.4 / -68.0 / -67.2 ps at SS / TT / FF
      - run xbar_11, record "Flat timing across the hierarchy"
    * - Trials on that miss. The partition of run vault_pair_9 passes flat at every corner, but
-       the top rebuilt on it misses functional setup, so neither is taken.
-     - partition +21.8 / +13.6 / +7.8 ps, top setup -20.7 ps at SS in the flow
+       the top rebuilt on it misses functional setup, so none is taken.
+     - partition +21.8 / +13.6 / +7.8 ps, top setup -34.7 ps flat and -20.7 ps in the flow
+       at SS
      - runs vault_pair_9 and xbar_13, record "Shift hold inside the partitions: trials"
    * - Router markers at the partitions' pin band, one a partition. Sign-off's routing and DRC
        checks pass on the same layout.
