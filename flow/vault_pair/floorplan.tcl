@@ -20,6 +20,18 @@ initialize_floorplan -die_area $block_die -core_area $block_core -site $kit_site
 source $kit_dir/openRoad/make_tracks.tcl
 flow_set_wires
 
+# Report the utilization that the netlist gives the outline
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+set cell_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+}
+lassign $block_core core_left core_bottom core_right core_top
+puts [format "die: %.2f x %.2f um, %.0f um2 of cells and macros over %.0f um2 of core, utilization %.1f%% before scan and taps" \
+    [lindex $block_die 2] [lindex $block_die 3] $cell_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}] \
+    [expr {100 * $cell_area / (($core_right - $core_left) * ($core_top - $core_bottom))}]]
+
 # Stand each port's four queue macros in a column against its own edge, pins turned inward:
 # port 0 mirrored at the west edge, port 1 upright at the east edge. The macros holding beat
 # bits 0-63 and 128-191 stand next to each other, and so do the other two, because the vault

@@ -11,8 +11,9 @@ file mkdir $report_dir
 set_thread_count [flow_env FLOW_THREADS 4]
 
 # Outline
-# Synthesis gives 16,172 cells of 2,316 um2 besides the eight queue macros of
-# 8.36 x 28.0 um (1,873 um2). The scan swap adds 238 um2 and the taps and row-end caps
+# The die is the outline frozen with the RTL, 58.59 x 124.2 um, and the floorplan reports the
+# utilization that the netlist gives it. At the freeze, synthesis gave 16,172 cells of
+# 2,316 um2 besides the eight queue macros of 8.36 x 28.0 um (1,873 um2). The scan swap adds 238 um2 and the taps and row-end caps
 # 34 um2, so placement starts with 4,461 um2, and at the starting utilization of 63% the
 # core must hold 7,081 um2. The macro columns set the height: four macros at a 28.08 um
 # pitch stand 112.3 um tall, and above them a 2 um halo and an 8.8 um band of full rows

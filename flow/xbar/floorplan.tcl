@@ -12,22 +12,21 @@ proc snap {value grid} {
     expr {round($value / $grid) * $grid}
 }
 
-# Size the die
-# Starting utilization is 56%: cells, buffer macros and partitions over the core less the notch.
-# The cells count with the scan flops that replace the plain ones after the floorplan (0.073 um2
-# more each), and taps and row-end caps take about 0.2% of the core. The synthesized netlist has
-# 6,409 um2 of cells (7,216 um2 with scan flops), sixteen buffer macros of 8.36 x 33.6 um
-# (4,494 um2) and eight partitions of 58.59 x 124.2 um (58,215 um2), about 69,930 um2, so the core
-# less the notch must hold about 125,100 um2. The die is a 2:1 rectangle of n x 0.54 um by
-# n x 0.27 um, whole sites and rows, and the notch takes 30% of the width by 25% of the height, so
-# the core less the notch is about 0.4625 W^2 less the margins. n = 970 comes nearest, a die of
-# 523.8 x 261.9 um. The partition row (8 x 58.59 um and seven channels of about 4 um, 497 um) fits
-# the width with 12 um to spare at each end, and the band above the row (127 um) takes the
-# buffer-macro columns over the spine's lowest 40 um.
+# Hold the outline
+# The die is the outline frozen with the RTL: a 2:1 rectangle of 523.8 x 261.9 um (970 sites of
+# 0.54 um by 970 rows of 0.27 um), whose notch starts at x = 366.66 um and y = 196.56 um (70% of
+# the width on the site grid, 75% of the height rounded up to a whole row), sized then for the
+# starting utilization of 56% over the core less the notch. The cells count with the scan flops that replace the plain ones after the
+# floorplan, and taps and row-end caps take about 0.2% of the core. The partition row (8 x 58.59 um
+# and seven channels of about 4 um, 497 um) fits the width with 12 um to spare at each end, and
+# the band above the row (127 um) takes the buffer-macro columns over the spine's lowest 40 um.
 set row_height 0.27
 set site_width 0.054
 set core_margin 1.08
-set target_utilization [flow_env XBAR_UTILIZATION 0.56]
+set die_width 523.8
+set die_height 261.9
+set notch_x 366.66
+set notch_y 196.56
 set tap_share 0.002
 set used 0.0
 foreach inst [$block getInsts] {
@@ -37,32 +36,15 @@ foreach inst [$block getInsts] {
     }
     set used [expr {$used + double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
 }
-proc core_less_notch {die_width die_height} {
-    global core_margin site_width row_height
-    set notch_x [snap [expr {0.70 * $die_width}] $site_width]
-    set notch_y [snap [expr {0.75 * $die_height}] $row_height]
-    expr {($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin) \
-        - ($die_width - $notch_x) * ($die_height - $notch_y)}
-}
-set best ""
-for {set steps 800} {$steps <= 1200} {incr steps} {
-    set core [core_less_notch [expr {$steps * 2 * $row_height}] [expr {$steps * $row_height}]]
-    set utilization [expr {$used / ($core * (1.0 - $tap_share))}]
-    if {$best eq "" || abs($utilization - $target_utilization) < abs([lindex $best 1] - $target_utilization)} {
-        set best [list $steps $utilization $core]
-    }
-}
-lassign $best steps utilization core
-set die_width [expr {$steps * 2 * $row_height}]
-set die_height [expr {$steps * $row_height}]
-puts [format "die: %.2f x %.2f um, %.0f um2 of cells, macros and partitions over %.0f um2 of core, %.1f%%" \
-    $die_width $die_height $used $core [expr {100 * $utilization}]]
+set core [expr {($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin) \
+    - ($die_width - $notch_x) * ($die_height - $notch_y)}]
+set utilization [expr {$used / ($core * (1.0 - $tap_share))}]
+puts [format "die: %.2f x %.2f um (%.0f um2 bounding box), %.0f um2 of cells, macros and partitions over %.0f um2 of core, utilization %.1f%%" \
+    $die_width $die_height [expr {$die_width * $die_height}] $used $core [expr {100 * $utilization}]]
 
 # Outline
 # The notch is kept for the die's test controller. Die and core are drawn as polygons, so that no
 # row, cell or pin lands in the notch, and the notch's two edges take the test pins.
-set notch_x [snap [expr {0.70 * $die_width}] $site_width]
-set notch_y [snap [expr {0.75 * $die_height}] $row_height]
 set core_right [expr {$die_width - $core_margin}]
 set core_top [expr {$die_height - $core_margin}]
 set core_notch_x [expr {$notch_x - $core_margin}]
