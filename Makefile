@@ -8,6 +8,7 @@ include tools/checks.mk
 include tools/equivalence.mk
 include flow/vault_pair.mk
 include flow/xbar.mk
+include flow/handoff.mk
 -include model/model.mk
 
 .PHONY: help ci bench bench-fast early check-floorplan equivalence signoff signoff-vault_pair signoff-xbar clean

@@ -66,6 +66,7 @@ verdict SIGNOFF PASS counts as signed off.
 | `make vault_pair` | the partition from RTL to GDS, its abstract and timing views |
 | `make xbar` | the top from RTL to GDS, on the partition's views |
 | `make signoff` | every level from a clean build, then the whole sign-off of each |
+| `make handoff` | both levels' hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and their manifests, in `build/handoff/` |
 | `make four-state`, `make scan-flush`, `make flat-timing` | the project's own checks |
 | `make model` | the protocol model (outside CI) |
 
