@@ -16,7 +16,8 @@ HANDOFF_PAIR_FILES := vault_pair.gds vault_pair.lef vault_pair.v vault_pair_func
 HANDOFF_TOP_FILES := xbar.gds xbar.lef xbar.v xbar_func.sdc xbar_shift.sdc \
 	$(foreach corner,$(HANDOFF_CORNERS),xbar_func_$(corner).lib xbar_shift_$(corner).lib xbar_$(corner).spef)
 
-.PHONY: handoff handoff-vault_pair handoff-xbar
+.PHONY: handoff handoff-vault_pair handoff-xbar handoff-check-view handoff-check-view-catch handoff-check-partition \
+	handoff-check-partition-catch
 
 # The top takes the partition's views, so the partition goes first
 handoff:
@@ -96,3 +97,65 @@ $(HANDOFF_PAIR)/manifest.txt: $(addprefix $(HANDOFF_PAIR)/,$(HANDOFF_PAIR_FILES)
 $(HANDOFF_TOP)/manifest.txt: $(addprefix $(HANDOFF_TOP)/,$(HANDOFF_TOP_FILES)) scripts/handoff_manifest.py
 	scripts/handoff_manifest.py xbar $(HANDOFF_TOP) $(HANDOFF_TOP_FILES)
 	@cat $@
+
+# Read-back of the top's view: port slacks of the view, wrapped in a netlist of its own, against
+# those of the routed top at the slow corner. The reset pins are listed apart, because their
+# bounds ignore clock latency, which a view's arcs carry.
+HANDOFF_CHECKS := $(HANDOFF_WORK)/checks
+# A view puts each pin's wire into one capacitance and gets no reconvergence credit against the
+# top's reference register, which left gaps of up to 27 ps on the routed top, so 30 ps is allowed.
+HANDOFF_TOLERANCE ?= 30
+HANDOFF_APART := crst_n rrst_n 'lrst*_n' 'vrst*_n'
+HANDOFF_VIEW ?= $(HANDOFF_TOP)/xbar_func_SS.lib
+HANDOFF_VIEW_TABLE ?= $(HANDOFF_CHECKS)/ports_view_SS.tsv
+
+$(HANDOFF_CHECKS)/ports_layout_SS.tsv: $(XBAR_HANDOFF_INPUTS) constraints/xbar_func.sdc scripts/handoff_port_slack.tcl
+	$(call handoff_run,ports_layout_SS,$(XBAR_HANDOFF_ENV) FLOW_CORNER=SS HANDOFF_SOURCE=layout \
+		HANDOFF_TABLE=$@ $(LAYOUT) scripts/handoff_port_slack.tcl)
+
+handoff-check-view: $(HANDOFF_CHECKS)/ports_layout_SS.tsv $(HANDOFF_TOP)/manifest.txt
+	$(call handoff_run,ports_view_SS,PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(HANDOFF_THREADS) FLOW_CORNER=SS \
+		HANDOFF_SOURCE=view HANDOFF_DIR=$(HANDOFF_TOP) HANDOFF_VIEW=$(HANDOFF_VIEW) \
+		HANDOFF_TABLE=$(HANDOFF_VIEW_TABLE) $(LAYOUT) scripts/handoff_port_slack.tcl)
+	scripts/handoff_compare.py ports $(HANDOFF_CHECKS)/ports_layout_SS.tsv $(HANDOFF_VIEW_TABLE) \
+		--tolerance $(HANDOFF_TOLERANCE) --apart $(HANDOFF_APART)
+
+# Add a delay to every table of the given timing types in a Liberty view
+handoff_shift_view = awk '/timing_type :/ { check = /$(1)/ } \
+	check && /^ *(values\(|")/ { n = split($$0, part, "\""); line = part[1]; \
+		for (i = 2; i <= n; i++) { if (i % 2 == 0) { m = split(part[i], v, ","); s = ""; \
+			for (j = 1; j <= m; j++) s = s (j > 1 ? "," : "") (v[j] + $(2)); part[i] = s } \
+			line = line "\"" part[i] } \
+		$$0 = line } { print }' $(3) > $(4)
+
+# The read-back must fail on a view whose setup and hold checks are 40 ps larger
+handoff-check-view-catch: $(HANDOFF_CHECKS)/ports_layout_SS.tsv $(HANDOFF_TOP)/manifest.txt
+	@mkdir -p $(HANDOFF_CHECKS)/catch
+	$(call handoff_shift_view,(setup|hold)_rising,40,$(HANDOFF_TOP)/xbar_func_SS.lib,$(HANDOFF_CHECKS)/catch/xbar_func_SS_shifted.lib)
+	scripts/expect_failure.sh "differ by more than" $(MAKE) --no-print-directory handoff-check-view \
+		HANDOFF_VIEW=$(HANDOFF_CHECKS)/catch/xbar_func_SS_shifted.lib \
+		HANDOFF_VIEW_TABLE=$(HANDOFF_CHECKS)/catch/ports_view_SS_shifted.tsv
+
+# Top timed on the partition's hand-off abstract and views, as the flow's final stage times it,
+# against that stage's own figures
+HANDOFF_PARTITION_OUT ?= $(HANDOFF_CHECKS)/partition
+HANDOFF_PAIR_VIEW_SS ?= $(abspath $(HANDOFF_PAIR))/vault_pair_func_SS.lib
+
+handoff-check-partition: $(HANDOFF_PAIR)/manifest.txt $(XBAR_BUILD)/6_final.def
+	@rm -rf $(HANDOFF_PARTITION_OUT) && mkdir -p $(HANDOFF_PARTITION_OUT)/views
+	ln -s $(abspath $(HANDOFF_PAIR))/vault_pair.lef $(HANDOFF_PARTITION_OUT)/views/vault_pair.lef
+	ln -s $(HANDOFF_PAIR_VIEW_SS) $(HANDOFF_PARTITION_OUT)/views/vault_pair_SS.lib
+	ln -s $(abspath $(HANDOFF_PAIR))/vault_pair_func_FF.lib $(HANDOFF_PARTITION_OUT)/views/vault_pair_FF.lib
+	$(call handoff_run,partition_views,$(XBAR_HANDOFF_ENV) XBAR_PAIR_LEF=$(HANDOFF_PARTITION_OUT)/views/vault_pair.lef \
+		HANDOFF_REPORTS=$(HANDOFF_PARTITION_OUT) $(LAYOUT) scripts/handoff_top_timing.tcl)
+	scripts/handoff_compare.py corners $(XBAR_BUILD)/reports/6_final_corners.txt \
+		$(HANDOFF_PARTITION_OUT)/handoff_corners.txt --tolerance 0.05
+
+# The comparison must fail when the partition's slow view has every check and clock-to-output arc
+# 100 ps longer
+handoff-check-partition-catch: $(HANDOFF_PAIR)/manifest.txt
+	@mkdir -p $(HANDOFF_CHECKS)/catch
+	$(call handoff_shift_view,(setup|hold)_rising|rising_edge,100,$(HANDOFF_PAIR)/vault_pair_func_SS.lib,$(HANDOFF_CHECKS)/catch/vault_pair_SS_slow.lib)
+	scripts/expect_failure.sh "FAIL: SS" $(MAKE) --no-print-directory handoff-check-partition \
+		HANDOFF_PAIR_VIEW_SS=$(abspath $(HANDOFF_CHECKS))/catch/vault_pair_SS_slow.lib \
+		HANDOFF_PARTITION_OUT=$(HANDOFF_CHECKS)/catch/partition
