@@ -99,12 +99,12 @@ $(HANDOFF_TOP)/manifest.txt: $(addprefix $(HANDOFF_TOP)/,$(HANDOFF_TOP_FILES)) s
 	@cat $@
 
 # Read-back of the top's view: port slacks of the view, wrapped in a netlist of its own, against
-# those of the routed top at the slow corner. The reset pins are listed apart, because their
-# bounds ignore clock latency, which a view's arcs carry.
+# those of the routed top at the slow corner, both under the signed-off constraints. The reset
+# pins are listed apart, because their bounds ignore clock latency, which a view's arcs carry.
 HANDOFF_CHECKS := $(HANDOFF_WORK)/checks
-# A view puts each pin's wire into one capacitance and gets no reconvergence credit against the
-# top's reference register, which left gaps of up to 27 ps on the routed top, so 30 ps is allowed.
-HANDOFF_TOLERANCE ?= 30
+# A view holds each input pin's wire as one capacitance, so the driver ahead of it reads up to
+# 11 ps away from its delay into the routed wire, and 12 ps is allowed.
+HANDOFF_TOLERANCE ?= 12
 HANDOFF_APART := crst_n rrst_n 'lrst*_n' 'vrst*_n'
 HANDOFF_VIEW ?= $(HANDOFF_TOP)/xbar_func_SS.lib
 HANDOFF_VIEW_TABLE ?= $(HANDOFF_CHECKS)/ports_view_SS.tsv

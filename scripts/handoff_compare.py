@@ -7,11 +7,15 @@ import fnmatch
 import re
 import sys
 
-COLUMNS = ["port", "direction", "setup", "hold", "setup_port_latency", "hold_port_latency"]
+COLUMNS = ["port", "direction", "setup", "hold", "setup_port_latency", "hold_port_latency", "setup_credit", "hold_credit"]
 
 # A budget counts from the clock at the port's side: the launch of an input, the capture of an
-# output. Adding the latency there with this sign gives the slack against the clock at the pin.
+# output. Adding the latency there with this sign, and taking off the reconvergence credit that
+# the top gets against its reference register, gives the slack against the clock at the pin.
 SIGN = {("input", "setup"): 1, ("input", "hold"): -1, ("output", "setup"): -1, ("output", "hold"): 1}
+
+# The report adds the credit to the required time of a setup check and takes it off a hold check's
+CREDIT = {"setup": 1, "hold": -1}
 
 
 def read_ports(path):
@@ -39,9 +43,10 @@ def at_pin(row, check):
     if row[check] == "untimed":
         return None
     try:
-        return float(row[check]) + SIGN[(row["direction"], check)] * float(row[f"{check}_port_latency"])
+        return (float(row[check]) - CREDIT[check] * float(row[f"{check}_credit"])
+                + SIGN[(row["direction"], check)] * float(row[f"{check}_port_latency"]))
     except ValueError:
-        sys.exit(f"FAIL: port {row['port']} has a {check} slack of {row[check]} without a clock latency that can be read")
+        sys.exit(f"FAIL: port {row['port']} has a {check} slack of {row[check]} without a latency and credit that can be read")
 
 
 def group_of(port):
@@ -66,9 +71,10 @@ def compare_ports(arguments):
             continue
         for check in ("setup", "hold"):
             top, block = at_pin(layout[port], check), at_pin(view[port], check)
-            # Give both in the top's own terms, from its mean clock arrival
+            # Give both in the top's own terms, from its mean clock arrival and with its credit
             if top is not None and block is not None:
-                offset = SIGN[(layout[port]["direction"], check)] * float(layout[port][f"{check}_port_latency"])
+                offset = (SIGN[(layout[port]["direction"], check)] * float(layout[port][f"{check}_port_latency"])
+                          - CREDIT[check] * float(layout[port][f"{check}_credit"]))
                 top, block = top - offset, block - offset
             if (top is None) != (block is None):
                 failures.append(f"{port} {check}: timed in only one of layout ({top}) and view ({block})")
@@ -84,7 +90,7 @@ def compare_ports(arguments):
             if abs(block - top) > arguments.tolerance:
                 failures.append(f"{port} {check}: layout {top:.1f} ps, view {block:.1f} ps, {block - top:+.1f} ps apart")
 
-    print(f"port slacks (ps) from {arguments.layout} and {arguments.view}, the view's moved to the top's clock arrival")
+    print(f"port slacks (ps) from {arguments.layout} and {arguments.view}, the view's moved to the top's clock arrival and credit")
     print(f"{'interface':<22} {'check':<6} {'ports':>5} {'layout':>9} {'view':>9} {'largest gap':>12}  at")
     for (group, check), entry in groups.items():
         print(f"{group:<22} {check:<6} {entry['count']:>5} {entry['layout']:>9.1f} {entry['view']:>9.1f} "

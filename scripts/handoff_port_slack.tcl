@@ -52,28 +52,20 @@ if {$source eq "layout"} {
     read_verilog $work/xbar_readback.v
     link_design xbar_readback
 
-    # Drop the derates, which the view's arcs already carry
-    set file [open $signed_off]
-    set text [read $file]
-    close $file
-    regsub -all -line {^\s*set_timing_derate\s.*$} $text "# derate held in the view" text
-    set readback_sdc $work/xbar_func_readback.sdc
-    set file [open $readback_sdc w]
-    puts -nonewline $file $text
-    close $file
     set ::clock_tree_built 1
-    read_sdc $readback_sdc
+    read_sdc $signed_off
 } else {
     error "port slack: HANDOFF_SOURCE must be layout or view, not $source"
 }
 
-# Read a port's worst path of one kind: its slack, and the clock latency on the port's side (the
-# launch of an input, the capture of an output; none under a bound that ignores latency)
+# Read a port's worst path of one kind: its slack, the clock latency on the port's side (the
+# launch of an input, the capture of an output; none under a bound that ignores latency) and the
+# reconvergence credit
 proc port_path {port direction delay} {
     set option [expr {$direction eq "input" ? "-from" : "-to"}]
     with_output_to_variable text [list report_checks $option $port -path_delay $delay -digits 3]
     if {![regexp -line {^\s*(-?[0-9.]+)\s+slack} $text -> slack]} {
-        return {untimed -}
+        return {untimed - -}
     }
     set latencies [regexp -all -inline -line {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+clock network delay} $text]
     switch [llength $latencies] {
@@ -81,7 +73,10 @@ proc port_path {port direction delay} {
         4 { set latency [lindex $latencies [expr {$direction eq "input" ? 1 : 3}]] }
         default { error "port slack: [llength $latencies] clock latencies in the $delay path of [get_full_name $port]" }
     }
-    return [list $slack $latency]
+    if {![regexp -line {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $text -> credit]} {
+        set credit 0.000
+    }
+    return [list $slack $latency $credit]
 }
 
 # Skip the clocks and the pins that the constraints hold constant
@@ -90,36 +85,23 @@ foreach pair {0 1 2 3 4 5 6 7} {
     lappend skipped vclk$pair
 }
 
-# Write one line a port: slacks, and the port-side latency of each bus
+# Write one line a port, with the worst path's figures of each check
 set rows {}
 set untimed 0
-set buses {}
 foreach port [concat [all_inputs] [all_outputs]] {
     set name [get_full_name $port]
     if {$name in $skipped || [string match {scan_in*} $name]} continue
     set direction [get_property $port direction]
-    set bus [regsub {\[\d+\]$} $name ""]
-    if {![dict exists $buses $bus]} {
-        lassign [port_path $port $direction max] - setup_latency
-        lassign [port_path $port $direction min] - hold_latency
-        dict set buses $bus [list $setup_latency $hold_latency]
-    }
-    set slacks {}
-    foreach delay {max min} {
-        set slack [get_property $port slack_$delay]
-        if {![string is double -strict $slack] || abs($slack) > 1e6} {
-            set slack [lindex [port_path $port $direction $delay] 0]
-        }
-        lappend slacks [expr {$slack eq "untimed" ? $slack : [format %.3f $slack]}]
-    }
-    if {"untimed" in $slacks} {
+    lassign [port_path $port $direction max] setup setup_latency setup_credit
+    lassign [port_path $port $direction min] hold hold_latency hold_credit
+    if {"untimed" in [list $setup $hold]} {
         incr untimed
     }
-    lappend rows [join [list $name $direction {*}$slacks {*}[dict get $buses $bus]] \t]
+    lappend rows [join [list $name $direction $setup $hold $setup_latency $hold_latency $setup_credit $hold_credit] \t]
 }
 set file [open $table w]
 puts $file "# xbar port slacks (ps) at $corner, func, from the $source; written by scripts/handoff_port_slack.tcl"
-puts $file [join {port direction setup hold setup_port_latency hold_port_latency} \t]
+puts $file [join {port direction setup hold setup_port_latency hold_port_latency setup_credit hold_credit} \t]
 puts $file [join $rows \n]
 close $file
 puts "port slack: [llength $rows] ports, $untimed untimed, written to $table"
