@@ -36,7 +36,8 @@ Top view read back
 
 ``make handoff-check-view`` (25 s) times the routed top at SS under ``constraints/xbar_func.sdc``
 and reads every port's worst setup and hold path. It then wraps ``xbar_func_SS.lib`` in a netlist
-of the same ports and times it under the same constraints. The top counts each port's budget
+of the same ports and times it under the hand-off's copy of those constraints
+(``xbar_func.sdc``). The top counts each port's budget
 from the clock arrival at its reference register, where the wrapped view counts it from the
 clock at the pin, so the comparison adds that arrival to the view's slack and takes off the
 reconvergence credit that the top's path gets against the register.
@@ -112,7 +113,7 @@ Not checked
 
 The top's view was read back at SS in the functional mode only. The TT and FF views and every
 shift view were written but not read back, and the partition's shift views were not read into
-the top. The flattened SDC files were not read by a timer. The GDS files are the flow's own and
+the top. Of the flattened SDC files only the top's functional one was read by a timer. The GDS files are the flow's own and
 were not compared with the abstracts. The sign-off command was not run on any hand-off file.
 All slacks here rest on the register files' typical-only timing where a path passes one, and
 are estimates there.

@@ -21,7 +21,8 @@ if {$source eq "layout"} {
     set block_macros {fakeregfile_128x64}
     set view [flow_env HANDOFF_VIEW $handoff/xbar_func_$corner.lib]
     set work [file dirname $table]
-    foreach file [list $view $handoff/xbar.lef $handoff/xbar.v] {
+    set signed_off $handoff/xbar_func.sdc
+    foreach file [list $view $handoff/xbar.lef $handoff/xbar.v $signed_off] {
         if {![file exists $file]} {
             error "port slack: no $file"
         }
@@ -30,7 +31,8 @@ if {$source eq "layout"} {
     read_lef $handoff/xbar.lef
     read_liberty $view
 
-    # Wrap the view in a netlist of its own ports, named as the top's
+    # Wrap the view in a netlist of its own ports, named as the top's, and read the hand-off's
+    # own copy of the constraints
     set netlist [open $handoff/xbar.v]
     set declarations {}
     set ports {}
