@@ -540,7 +540,9 @@ partition). You route over the block only above its top layer.
 
 A LEF outline is a rectangle, so the top's abstract is 523.8 x 261.9 um and obstructs the notch
 on every layer from the wells to M9. Place the test controller in the notch as an overlap that
-your floorplan checks allow. The abstracts leave out the cells, the wires inside the
+your floorplan checks allow. The test pins stand 0.1 um inside the notch's edges, and the open
+band along those edges joins the block's north and east edges, so your wires reach the test pins
+through that band and not across the notch. The abstracts leave out the cells, the wires inside the
 obstructions and all antenna information (no gate or diffusion area on the pins). Each level's
 own sign-off checks its antennas, but your antenna check cannot see the gates behind a pin, so
 give every wire that you connect to a pin its own margin or diode.

@@ -1,8 +1,8 @@
 # Hand-off views of both levels
 #
 # Every view is made from a level's final routed database, one corner and mode a session. The
-# folders under build/handoff hold the views and their manifest only; logs and the derived
-# constraints go to build/handoff/work.
+# level folders under build/handoff hold only the views and their manifests. Logs, derived
+# constraints and the read-back checks go to build/handoff/work.
 
 HANDOFF := build/handoff
 HANDOFF_WORK := $(HANDOFF)/work
