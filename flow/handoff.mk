@@ -99,25 +99,26 @@ $(HANDOFF_TOP)/manifest.txt: $(addprefix $(HANDOFF_TOP)/,$(HANDOFF_TOP_FILES)) s
 	@cat $@
 
 # Read-back of the top's view: port slacks of the view, wrapped in a netlist of its own, against
-# those of the routed top at the slow corner, both under the signed-off constraints. The reset
-# pins are listed apart, because their bounds ignore clock latency, which a view's arcs carry.
+# those of the routed top at one corner, both under the signed-off constraints. The reset pins
+# are listed apart, because their bounds ignore clock latency, which a view's arcs carry.
 HANDOFF_CHECKS := $(HANDOFF_WORK)/checks
+HANDOFF_CORNER ?= SS
 # A view holds each input pin's wire as one capacitance, so the driver ahead of it reads up to
 # 11 ps away from its delay into the routed wire, and 12 ps is allowed.
 HANDOFF_TOLERANCE ?= 12
 HANDOFF_APART := crst_n rrst_n 'lrst*_n' 'vrst*_n'
-HANDOFF_VIEW ?= $(HANDOFF_TOP)/xbar_func_SS.lib
-HANDOFF_VIEW_TABLE ?= $(HANDOFF_CHECKS)/ports_view_SS.tsv
+HANDOFF_VIEW ?= $(HANDOFF_TOP)/xbar_func_$(HANDOFF_CORNER).lib
+HANDOFF_VIEW_TABLE ?= $(HANDOFF_CHECKS)/ports_view_$(HANDOFF_CORNER).tsv
 
-$(HANDOFF_CHECKS)/ports_layout_SS.tsv: $(XBAR_HANDOFF_INPUTS) constraints/xbar_func.sdc scripts/handoff_port_slack.tcl
-	$(call handoff_run,ports_layout_SS,$(XBAR_HANDOFF_ENV) FLOW_CORNER=SS HANDOFF_SOURCE=layout \
+$(HANDOFF_CHECKS)/ports_layout_%.tsv: $(XBAR_HANDOFF_INPUTS) constraints/xbar_func.sdc scripts/handoff_port_slack.tcl
+	$(call handoff_run,ports_layout_$*,$(XBAR_HANDOFF_ENV) FLOW_CORNER=$* HANDOFF_SOURCE=layout \
 		HANDOFF_TABLE=$@ $(LAYOUT) scripts/handoff_port_slack.tcl)
 
-handoff-check-view: $(HANDOFF_CHECKS)/ports_layout_SS.tsv $(HANDOFF_TOP)/manifest.txt
-	$(call handoff_run,ports_view_SS,PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(HANDOFF_THREADS) FLOW_CORNER=SS \
-		HANDOFF_SOURCE=view HANDOFF_DIR=$(HANDOFF_TOP) HANDOFF_VIEW=$(HANDOFF_VIEW) \
+handoff-check-view: $(HANDOFF_CHECKS)/ports_layout_$(HANDOFF_CORNER).tsv $(HANDOFF_TOP)/manifest.txt
+	$(call handoff_run,ports_view_$(HANDOFF_CORNER),PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(HANDOFF_THREADS) \
+		FLOW_CORNER=$(HANDOFF_CORNER) HANDOFF_SOURCE=view HANDOFF_DIR=$(HANDOFF_TOP) HANDOFF_VIEW=$(HANDOFF_VIEW) \
 		HANDOFF_TABLE=$(HANDOFF_VIEW_TABLE) $(LAYOUT) scripts/handoff_port_slack.tcl)
-	scripts/handoff_compare.py ports $(HANDOFF_CHECKS)/ports_layout_SS.tsv $(HANDOFF_VIEW_TABLE) \
+	scripts/handoff_compare.py ports $(HANDOFF_CHECKS)/ports_layout_$(HANDOFF_CORNER).tsv $(HANDOFF_VIEW_TABLE) \
 		--tolerance $(HANDOFF_TOLERANCE) --apart $(HANDOFF_APART)
 
 # Add a delay to every table of the given timing types in a Liberty view
@@ -132,7 +133,7 @@ handoff_shift_view = awk '/timing_type :/ { check = /$(1)/ } \
 handoff-check-view-catch: $(HANDOFF_CHECKS)/ports_layout_SS.tsv $(HANDOFF_TOP)/manifest.txt
 	@mkdir -p $(HANDOFF_CHECKS)/catch
 	$(call handoff_shift_view,(setup|hold)_rising,40,$(HANDOFF_TOP)/xbar_func_SS.lib,$(HANDOFF_CHECKS)/catch/xbar_func_SS_shifted.lib)
-	scripts/expect_failure.sh "differ by more than" $(MAKE) --no-print-directory handoff-check-view \
+	scripts/expect_failure.sh "differ by more than" $(MAKE) --no-print-directory handoff-check-view HANDOFF_CORNER=SS \
 		HANDOFF_VIEW=$(HANDOFF_CHECKS)/catch/xbar_func_SS_shifted.lib \
 		HANDOFF_VIEW_TABLE=$(HANDOFF_CHECKS)/catch/ports_view_SS_shifted.tsv
 
