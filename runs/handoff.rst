@@ -73,6 +73,21 @@ as one pin capacitance, so the driver's delay into it is not the delay into the 
 
    pass: 6470 port checks within 12.0 ps, 14 ports apart
 
+The same check at FF (``make handoff-check-view HANDOFF_CORNER=FF``, 2 min 49 s with the views
+rebuilt after a fresh checkout) passed with smaller gaps, at most 6.2 ps on the link pins and
+0.9 ps elsewhere:
+
+=================  ======  ===========  ===========  ===========
+interface          check   top (ps)     view (ps)    largest gap
+=================  ======  ===========  ===========  ===========
+``link*_data``     setup   +356.0       +353.4       -6.2
+``link*_data``     hold    +21.5        +21.7        +5.8
+``vault*_credit``  hold    +19.6        +19.5        -0.1
+``vault*_flit``    hold    +48.6        +48.6        -0.2
+=================  ======  ===========  ===========  ===========
+
+The rebuilt top views had the same checksums as the first ones, all 14 files.
+
 The 14 reset pins are listed apart. Their bound ignores clock latency, which an arc cannot hold,
 so through the view their setup slack is 175 to 403 ps better than the top's (``crst_n``
 +353.2 ps in the top, +756.6 ps through the view). The credit that the view cannot give is the
@@ -111,8 +126,8 @@ table of the slow view, and the comparison fails (SS setup -60.6 ps, hold -2.5 p
 Not checked
 -----------
 
-The top's view was read back at SS in the functional mode only. The TT and FF views and every
-shift view were written but not read back, and the partition's shift views were not read into
+The top's functional views were read back at SS and FF only. The TT view and every shift view
+were written but not read back, and the partition's shift views were not read into
 the top. Of the flattened SDC files only the top's functional one was read by a timer. The GDS files are the flow's own and
 were not compared with the abstracts. The sign-off command was not run on any hand-off file.
 All slacks here rest on the register files' typical-only timing where a path passes one, and
