@@ -505,8 +505,9 @@ block's registers.
 A view counts its budgets from the clock at its pin, and its arcs hold the block's clock tree.
 Read back under the top's own constraints, the top's slow functional view gives the routed top's
 port slacks once the top's clock arrival at its reference register is added and its
-reconvergence credit against that register is taken off (record "Hand-off views"). Note the
-following limits of the views:
+reconvergence credit against that register is taken off. The figures below come from that
+read-back on the layouts built at commit 8f1bcf2 (record "Hand-off views"). Note the following
+limits of the views:
 
 * An output port gets no reconvergence credit through a view, so its setup and hold slack read
   worse than in the top's own timing, by up to 50 ps at ``scan_out`` and 39 ps at the vault
