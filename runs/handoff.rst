@@ -9,24 +9,24 @@ abstract, views and parasitics, and reran the partition's functional views once,
 script had changed. Those came out byte for byte as before, so the top's stages stayed as they
 were. A second ``make handoff`` did nothing (2 s).
 
-==========================  ============  ==========================  ============
-partition file              bytes         top file                    bytes
-==========================  ============  ==========================  ============
-``vault_pair.gds``          29,934,322    ``xbar.gds``                282,942,008
-``vault_pair.lef``          905,001       ``xbar.lef``                8,568,010
-``vault_pair.v``            2,432,417     ``xbar.v``                  8,571,546
-``vault_pair_func_SS.lib``  3,543,595     ``xbar_func_SS.lib``        9,151,289
-``vault_pair_func_TT.lib``  3,530,092     ``xbar_func_TT.lib``        9,143,461
-``vault_pair_func_FF.lib``  3,572,609     ``xbar_func_FF.lib``        9,457,411
-``vault_pair_shift_SS.lib`` 3,250,612     ``xbar_shift_SS.lib``       8,429,627
-``vault_pair_shift_TT.lib`` 3,229,452     ``xbar_shift_TT.lib``       8,406,845
-``vault_pair_shift_FF.lib`` 3,255,051     ``xbar_shift_FF.lib``       8,170,808
-``vault_pair_SS.spef``      15,631,727    ``xbar_SS.spef``            92,090,727
-``vault_pair_TT.spef``      15,631,720    ``xbar_TT.spef``            92,090,733
-``vault_pair_FF.spef``      15,631,763    ``xbar_FF.spef``            92,090,733
-``vault_pair_func.sdc``     6,862         ``xbar_func.sdc``           6,992
-``vault_pair_shift.sdc``    4,740         ``xbar_shift.sdc``          2,622
-==========================  ============  ==========================  ============
+===========================  ==========  =====================  ===========
+partition file               bytes       top file               bytes
+===========================  ==========  =====================  ===========
+``vault_pair.gds``           29,934,322  ``xbar.gds``           282,942,008
+``vault_pair.lef``           905,001     ``xbar.lef``           8,568,010
+``vault_pair.v``             2,432,417   ``xbar.v``             8,571,546
+``vault_pair_func_SS.lib``   3,543,595   ``xbar_func_SS.lib``   9,151,289
+``vault_pair_func_TT.lib``   3,530,092   ``xbar_func_TT.lib``   9,143,461
+``vault_pair_func_FF.lib``   3,572,609   ``xbar_func_FF.lib``   9,457,411
+``vault_pair_shift_SS.lib``  3,250,612   ``xbar_shift_SS.lib``  8,429,627
+``vault_pair_shift_TT.lib``  3,229,452   ``xbar_shift_TT.lib``  8,406,845
+``vault_pair_shift_FF.lib``  3,255,051   ``xbar_shift_FF.lib``  8,170,808
+``vault_pair_SS.spef``       15,631,727  ``xbar_SS.spef``       92,090,727
+``vault_pair_TT.spef``       15,631,720  ``xbar_TT.spef``       92,090,733
+``vault_pair_FF.spef``       15,631,763  ``xbar_FF.spef``       92,090,733
+``vault_pair_func.sdc``      6,862       ``xbar_func.sdc``      6,992
+``vault_pair_shift.sdc``     4,740       ``xbar_shift.sdc``     2,622
+===========================  ==========  =====================  ===========
 
 The three SPEF files of a level come from separate extractions with the same rules and differ
 only in the fifth digit of a few dozen values.
@@ -48,21 +48,20 @@ view carried them. Output ports then differed by up to 26.5 ps. The path of
 path from the clock pin is about 951 ps, 5% more. The views carry no derate. Timed under the constraints as
 they are, and with the credit taken off, the gaps fell to the table below.
 
-=====================  ======  =====  ==========  ==========  ===========
-interface              check   ports  top (ps)    view (ps)   largest gap
-=====================  ======  =====  ==========  ==========  ===========
-``link*_data``         setup   1024   +130.7      +128.8      -11.2
-``link*_data``         hold    1024   +68.4       +69.5       +9.1
-``link*_valid``,       setup   8      +184.7      +179.2      -6.0
-``link*_start``
-``link*_token_count``  setup   12     +131.4      +131.2      -0.6
-``ring_in_*``          hold    43     +175.6      +175.8      +0.7
-``ring_out_*``         hold    44     +151.5      +151.3      -0.8
-``scan_out``           setup   8      +44.7       +44.2       -0.9
-``vault*_credit``      hold    16     +58.3       +58.1       -0.2
-``vault*_flit``        setup   2048   +182.6      +182.3      -0.4
-``vault*_flit``        hold    2048   +114.5      +114.3      -0.2
-=====================  ======  =====  ==========  ==========  ===========
+================================  =====  =====  ========  =========  ===========
+interface                         check  ports  top (ps)  view (ps)  largest gap
+================================  =====  =====  ========  =========  ===========
+``link*_data``                    setup  1024   +130.7    +128.8     -11.2
+``link*_data``                    hold   1024   +68.4     +69.5      +9.1
+``link*_valid``, ``link*_start``  setup  8      +184.7    +179.2     -6.0
+``link*_token_count``             setup  12     +131.4    +131.2     -0.6
+``ring_in_*``                     hold   43     +175.6    +175.8     +0.7
+``ring_out_*``                    hold   44     +151.5    +151.3     -0.8
+``scan_out``                      setup  8      +44.7     +44.2      -0.9
+``vault*_credit``                 hold   16     +58.3     +58.1      -0.2
+``vault*_flit``                   setup  2048   +182.6    +182.3     -0.4
+``vault*_flit``                   hold   2048   +114.5    +114.3     -0.2
+================================  =====  =====  ========  =========  ===========
 
 The top and view columns are the worst slack of each interface in the top's own terms, and the
 gap is the largest difference at one port. Output ports agree within 1 ps. The link inputs
