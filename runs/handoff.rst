@@ -85,7 +85,8 @@ interface          check   top (ps)     view (ps)    largest gap
 ``vault*_flit``    hold    +48.6        +48.6        -0.2
 =================  ======  ===========  ===========  ===========
 
-The rebuilt top views had the same checksums as the first ones, all 14 files.
+The rebuilt top views had the same checksums as the first ones, all 14 files, and a later
+rebuild of both levels' views (2 min 49 s) gave the same checksums for all 28 files.
 
 The 14 reset pins are listed apart. Their bound ignores clock latency, which an arc cannot hold,
 so through the view their setup slack is 175 to 403 ps better than the top's (``crst_n``
