@@ -2,6 +2,7 @@
 
 source flow/lib/setup.tcl
 source flow/lib/clock.tcl
+source flow/lib/tree.tcl
 source flow/lib/report.tcl
 source flow/vault_pair/setup.tcl
 flow_open_corners $block_dir/3_place.odb {SS FF}
@@ -19,13 +20,42 @@ clock_tree_synthesis -max_skew 15 -sink_clustering_size 24 -sink_clustering_max_
     -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
     -root_buf BUFx16f_ASAP7_75t_SL -apply_ndr none
 
-# Delay the ring tree by one buffer ahead of its root. In shift the ring registers share SCLK
-# with the core registers, whose tree is about 120 ps deeper at SS, and the ring's requests
-# feed the core and vault sides' synchronizers.
-set ring_root [[[[ord::get_db_block] findBTerm rclk] getNet] getITerms]
-insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL \
-    -load_pins [lmap iterm $ring_root { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }] \
-    -buffer_name ring_clock_delay -net_name ring_clock_delay_net
+# Bring the ring and vault trees to the core tree's depth
+# In shift all three pins take SCLK from the top, whose shift balance evens out the mean
+# register arrival behind each of its clock muxes, the partitions' registers among them. A tree
+# here that is shallower than the core tree then gets its pin that much later than the core pin,
+# and the crossings into its registers lose that much hold in flat timing (the ring registers
+# stood about 75 ps before the core registers at SS with one buffer ahead of the ring tree).
+# Buffers ahead of each shallower root bring its registers' mean arrival to the core registers'
+# at SS. Functional timing does not see them: the ports count from each clock's mean arrival,
+# and the paths between the clocks are crossings.
+set ::clock_tree_built 1
+read_sdc $block_sdc
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set core_mean [register_mean CCLK SS]
+foreach {clock port} {RCLK rclk VCLK vclk} {
+    # Leave a tree that one buffer ahead of its root would put beyond the core tree
+    if {[register_mean $clock SS] > $core_mean - 15} {
+        puts [format "clock: %s registers at %.1f ps, core registers at %.1f ps, left as built" \
+            $clock [register_mean $clock SS] $core_mean]
+        continue
+    }
+    set roots [[[$block findBTerm $port] getNet] getITerms]
+    set root [insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL \
+        -load_pins [lmap iterm $roots { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }] \
+        -buffer_name ${port}_depth -net_name ${port}_depth_net]
+    if {[catch {get_full_name $root} root_name]} {
+        set root_name [$root getName]
+    }
+    estimate_parasitics -placement
+    set offset [expr {[register_mean $clock SS] - [tree_arrival $root_name/A $clock SS]}]
+    sink_delay [[$block findInst $root_name] findITerm A] $clock $core_mean $offset SS BUFx4_ASAP7_75t_SL 12
+}
+puts [format "clock: registers at SS, core %.1f ps, vault %.1f ps, ring %.1f ps" \
+    [register_mean CCLK SS] [register_mean VCLK SS] [register_mean RCLK SS]]
+puts [format "clock: registers at FF, core %.1f ps, vault %.1f ps, ring %.1f ps" \
+    [register_mean CCLK FF] [register_mean VCLK FF] [register_mean RCLK FF]]
 
 # Hang each macro gate on the register tree where the macros' clock leads the registers of
 # the same clock by about 30 ps at the slow corner. The registers that launch the macros'
