@@ -42,17 +42,22 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival SCLK]
 
 # Scan ports
-set_input_delay {*}$outside -max 5000 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+# The test controller changes scan_in only on the falling edge of SCLK, half a period after the
+# rising edge at the mean register arrival, and samples scan_out on the rising edge.
+set_input_delay {*}$outside -max [expr {0.5 * $shift_period}] [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min [expr {0.5 * $shift_period}] [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 5000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # Hold the other pins on the shift clock
-# The tester drives the functional and reset pins from the shift clock and holds them through the shift.
-# In test mode every reset synchronizer follows its pin, so the resets reach logic directly.
+# The test controller holds the functional and reset pins through the shift and changes them,
+# like scan_in, only on the falling edge of SCLK. A minimum at the rising edge would have the
+# routed repair pad the registers behind these pins for shift hold, and the pads on the vault
+# credit inputs cost their functional setup. In test mode every reset synchronizer follows its
+# pin, so the resets reach logic directly.
 set held [get_ports {link*_valid link*_start link*_data[*] vault*_credit ring_in_valid ring_in_data[*] crst_n rrst_n lrst*_n vrst*_n}]
-set_input_delay {*}$outside -max 5000 $held
-set_input_delay {*}$outside -min 0 $held
+set_input_delay {*}$outside -max [expr {0.5 * $shift_period}] $held
+set_input_delay {*}$outside -min [expr {0.5 * $shift_period}] $held
 set held [get_ports {link*_token_count[*] vault*_valid vault*_flit[*] vault*_ready ring_out_valid ring_out_data[*] ring_ready}]
 set_output_delay {*}$outside -max 5000 $held
 set_output_delay {*}$outside -min 0 $held

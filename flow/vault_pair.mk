@@ -72,7 +72,7 @@ $(VAULT_PAIR_BUILD)/3_place.def: $(VAULT_PAIR_KEYS)/place.key
 	$(call vault_pair_run,3_place,$(LAYOUT) flow/vault_pair/place.tcl)
 
 # Clock trees and timing repair at both corners
-VAULT_PAIR_LAYOUT_TCL := $(VAULT_PAIR_LIB_TCL) flow/lib/clock.tcl flow/lib/report.tcl flow/vault_pair/setup.tcl
+VAULT_PAIR_LAYOUT_TCL := $(VAULT_PAIR_LIB_TCL) flow/lib/clock.tcl flow/lib/tree.tcl flow/lib/report.tcl flow/vault_pair/setup.tcl
 
 $(VAULT_PAIR_KEYS)/clock.key: $(VAULT_PAIR_BUILD)/3_place.def $(VAULT_PAIR_SDC) $(VAULT_PAIR_LAYOUT_TCL) \
 		flow/vault_pair/clock.tcl FORCE
@@ -97,9 +97,20 @@ $(VAULT_PAIR_KEYS)/route.key: $(VAULT_PAIR_BUILD)/5_1_grt.odb $(VAULT_PAIR_SDC) 
 $(VAULT_PAIR_BUILD)/5_2_route.odb: $(VAULT_PAIR_KEYS)/route.key
 	$(call vault_pair_run,5_2_route,$(LAYOUT) flow/vault_pair/route.tcl)
 
+# Shift-mode hold of the routed layout with the window of the top's clock pins, one corner a
+# session, for the routed repair's delay cells
+VAULT_PAIR_SHIFT_CORNERS := SS TT FF
+VAULT_PAIR_SHIFT_TABLES := $(foreach corner,$(VAULT_PAIR_SHIFT_CORNERS),$(VAULT_PAIR_BUILD)/reports/shift_hold_$(corner).tsv)
+$(VAULT_PAIR_KEYS)/shift_hold.key: $(VAULT_PAIR_BUILD)/5_2_route.odb constraints/vault_pair_shift.sdc constraints/vault_pair_shift_window.tcl \
+		constraints/vault_pair_ports.sdc $(VAULT_PAIR_LIB_TCL) flow/vault_pair/setup.tcl flow/vault_pair/shift_hold.tcl FORCE
+	$(vault_pair_key)
+
+$(VAULT_PAIR_BUILD)/reports/shift_hold_%.tsv: $(VAULT_PAIR_KEYS)/shift_hold.key
+	$(call vault_pair_run,shift_hold_$*,FLOW_CORNER=$* $(LAYOUT) flow/vault_pair/shift_hold.tcl)
+
 # Last repairs on the routed database
-$(VAULT_PAIR_KEYS)/eco.key: $(VAULT_PAIR_BUILD)/5_2_route.odb $(VAULT_PAIR_SDC) $(VAULT_PAIR_LAYOUT_TCL) \
-		flow/vault_pair/eco.tcl FORCE
+$(VAULT_PAIR_KEYS)/eco.key: $(VAULT_PAIR_BUILD)/5_2_route.odb $(VAULT_PAIR_SHIFT_TABLES) $(VAULT_PAIR_SDC) \
+		$(VAULT_PAIR_LAYOUT_TCL) flow/lib/shift_pad.tcl flow/vault_pair/eco.tcl FORCE
 	$(vault_pair_key)
 
 $(VAULT_PAIR_BUILD)/5_3_eco.odb: $(VAULT_PAIR_KEYS)/eco.key

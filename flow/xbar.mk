@@ -117,7 +117,7 @@ $(XBAR_BUILD)/reports/shift_hold_%.tsv: $(XBAR_KEYS)/shift_hold.key
 
 # Repair on extracted wires, routing what it changes
 $(XBAR_KEYS)/eco.key: $(XBAR_BUILD)/5_2_route.odb $(XBAR_SHIFT_TABLES) $(XBAR_LAYOUT_INPUTS) flow/lib/clock.tcl \
-		flow/xbar/shift_pad.tcl flow/xbar/eco.tcl FORCE
+		flow/lib/shift_pad.tcl flow/xbar/eco.tcl FORCE
 	$(xbar_key)
 
 $(XBAR_BUILD)/5_3_eco.odb: $(XBAR_KEYS)/eco.key
@@ -177,7 +177,7 @@ $(XBAR_BUILD)/reports/shift_hold_final_%.tsv: $(XBAR_BUILD)/6_final.def flow/xba
 # Skew and insertion delay of each functional clock at both corners, flat across the partitions
 XBAR_CLOCK_RUNS := clock_SS clock_FF
 .PHONY: xbar-scripts xbar-clock-check xbar-clock-check-catch xbar-hold-share xbar-slvt-share
-xbar-scripts: xbar-clock-check xbar-hold-share xbar-slvt-share xbar-shift-check
+xbar-scripts: xbar-clock-check xbar-hold-share xbar-slvt-share xbar-shift-check xbar-shift-window
 
 xbar-clock-check: $(XBAR_BUILD)/6_final.def
 	@status=0; for corner in SS FF; do \
@@ -195,7 +195,24 @@ xbar-clock-check-catch: $(XBAR_BUILD)/6_final.def
 			$$0 = part[1] "\"" s "\"" part[3]; late = 0 } { print }' \
 		$(dir $(XBAR_PAIR_LEF))vault_pair_SS.lib > $(XBAR_BUILD)/catch/vault_pair_SS_late.lib
 	$(XBAR_ENV) XBAR_PAIR_VIEW=$(XBAR_BUILD)/catch/vault_pair_SS_late.lib FLOW_CORNER=SS \
-		scripts/expect_failure.sh "FAIL: CCLK" $(LAYOUT) scripts/xbar_clock_check.tcl
+		scripts/expect_failure.sh "FAIL: CCLK" env $(LAYOUT) scripts/xbar_clock_check.tcl
+
+# Shift-clock arrival at each partition's three clock pins against the window that the
+# partition's shift constraints allow, at each corner
+.PHONY: xbar-shift-window xbar-shift-window-catch
+xbar-shift-window: $(XBAR_BUILD)/6_final.def
+	@status=0; for corner in SS TT FF; do \
+		$(XBAR_ENV) FLOW_CORNER=$$corner $(LAYOUT) scripts/xbar_shift_window.tcl \
+			> $(XBAR_LOGS)/shift_window_$$corner.log 2>&1 || status=1; \
+		grep -E "^(pass|FAIL)" $(XBAR_LOGS)/shift_window_$$corner.log || { tail -5 $(XBAR_LOGS)/shift_window_$$corner.log; status=1; }; \
+	done; exit $$status
+
+# The window check must fail on a window of 5 ps at every pin
+xbar-shift-window-catch: $(XBAR_BUILD)/6_final.def
+	@mkdir -p $(XBAR_BUILD)/catch
+	sed -E 's/(cclk|vclk|rclk) [0-9.]+/\1 5/g' constraints/vault_pair_shift_window.tcl > $(XBAR_BUILD)/catch/shift_window_5ps.tcl
+	$(XBAR_ENV) XBAR_SHIFT_WINDOW=$(XBAR_BUILD)/catch/shift_window_5ps.tcl FLOW_CORNER=SS \
+		scripts/expect_failure.sh "FAIL: u_pair" env $(LAYOUT) scripts/xbar_shift_window.tcl
 
 # Hold-buffer and SLVT shares of the routed layout
 xbar-hold-share: $(XBAR_BUILD)/6_final.def

@@ -60,7 +60,7 @@ The padding stage (run xbar_11)
 -------------------------------
 
 ``make xbar`` now runs the shift check on the routed layout at SS, TT and FF, and the routed
-repair stage (``flow/xbar/shift_pad.tcl``) gives each register pin under 12 ps a chain of delay
+repair stage (``flow/lib/shift_pad.tcl``) gives each register pin under 12 ps a chain of delay
 cells. A round puts one cell on each pin still short, legalizes the new cells with every other
 cell held, extracts and takes off each cell's early delay, at SS and, for FF and TT together,
 at FF. Then the usual routed repair runs and routes what changed. On xbar_11 (the same layout

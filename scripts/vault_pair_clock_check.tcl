@@ -15,6 +15,8 @@ if {![file exists $database]} {
 }
 set block_sdc [expr {$mode eq "shift" ? "constraints/vault_pair_shift.sdc" : "constraints/vault_pair_func.sdc"}]
 set ::clock_tree_built 1
+# Measure the partition's own trees, without the window allowed for the top's pins
+set ::shift_window_off 1
 flow_open $database $corner
 flow_extract $kit_dir/rcx_patterns.rules
 puts "clock check: $database, $mode mode, $corner"

@@ -33,11 +33,16 @@ modes = ["func"]
 input_ns = [0.0, 0.3545]
 output_ns = [0.0, 0.3545]
 
+# Scan shift: the vault reset comes from the top's port, which the test controller changes on
+# SCLK's falling edge, and the other ports meet the top's registers. The shift constraints add
+# the window of the capturing pin to each input's minimum delay and give the reference pin's
+# window (at most 140 ps) back to each output's, since the window moves the partition's pins
+# and not the top's registers.
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
+input_ns = [5.0, 5.0]
+output_ns = [0.14, 5.0]
 
 # Port budgets of the partition, shares of its clocks that the top leaves it
 [[timing.port]]

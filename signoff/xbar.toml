@@ -42,11 +42,12 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
-# Scan shift: every held pin gets half the shift period
+# Scan shift: the test controller changes every input on SCLK's falling edge, half the shift
+# period after the rising edge, and holds it through the shift
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 5.0]
+input_ns = [5.0, 5.0]
 output_ns = [0.0, 5.0]
 
 # Scan outputs: half the core period in functional mode

@@ -9,6 +9,9 @@ set ::clock_tree_built 1
 set corner [flow_env FLOW_CORNER SS]
 set mode [flow_env FLOW_MODE func]
 set block_sdc constraints/vault_pair_$mode.sdc
+# Leave the window of the top's shift-clock pins out of the arcs: it is the partition's own
+# allowance, and the top times its pins as they are
+set ::shift_window_off 1
 flow_open $block_dir/6_final.odb $corner
 
 flow_extract $kit_dir/rcx_patterns.rules

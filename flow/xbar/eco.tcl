@@ -18,7 +18,7 @@ xbar_open $block_dir/5_2_route.odb {SS FF}
 # than at FF. A whole shift-mode hold repair in this session would buffer shared functional paths
 # too. Output ports are left out: the router's timer holds an output against the late arrival at
 # its reference register, the sign-off's against the early one, and the sign-off passes them.
-source flow/xbar/shift_pad.tcl
+source flow/lib/shift_pad.tcl
 shift_pad [flow_env SHIFT_HOLD_TARGET 12] [lmap corner {SS TT FF} { file join $report_dir shift_hold_$corner.tsv }]
 
 # Time on extracted wires and repair, then route and extract again. The hold margin covers the

@@ -1,4 +1,4 @@
-# Delay cells for the shift-mode hold misses of the routed top
+# Delay cells for the shift-mode hold misses of a routed level (the top, and the partition under the top's pin skew)
 
 # Read a corner's table of shift-mode hold (endpoint, startpoint, slack in ps) as a dict
 proc shift_pad_read {table} {
@@ -36,8 +36,50 @@ proc shift_pad_delay {inst scene} {
     return [expr {0.95 * $least}]
 }
 
-# Pad every register pin of the tables whose shift hold is under target at a corner
-proc shift_pad {target tables} {
+# The load pin of a startpoint's net through which the startpoint reaches an endpoint's
+# instance, or "" where no one such pin is found within a few gates
+proc shift_pad_source_pin {start end} {
+    # The database escapes a bus bit's brackets in instance names, the timer does not
+    set block [ord::get_db_block]
+    set escape {[ \\[ ] \\]}
+    set start_inst [$block findInst [string map $escape [string range $start 0 [expr {[string last / $start] - 1}]]]]
+    set end_name [string map $escape [string range $end 0 [expr {[string last / $end] - 1}]]]
+    if {$start_inst eq "NULL"} {
+        return ""
+    }
+    set net [[$start_inst findITerm [string range $start [expr {[string last / $start] + 1}] end]] getNet]
+    set found {}
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        if {[shift_pad_reaches [$load getInst] $end_name 12]} {
+            lappend found [string map {\\[ [ \\] ]} "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+        }
+    }
+    return [expr {[llength $found] == 1 ? [lindex $found 0] : ""}]
+}
+proc shift_pad_reaches {inst target depth} {
+    if {[$inst getName] eq $target} {
+        return 1
+    }
+    if {$depth == 0 || [[$inst getMaster] isSequential] || [[$inst getMaster] getType] ne "CORE"} {
+        return 0
+    }
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach load [[$output getNet] getITerms] {
+            if {[$load isInputSignal] && [shift_pad_reaches [$load getInst] $target [expr {$depth - 1}]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# Pad every register pin of the tables whose shift hold is under target at a corner. With a
+# setup guard (ps), an endpoint whose functional setup slack at SS would fall under the guard
+# once padded gets its delay cells on the startpoint's branch towards it instead, so that only
+# the shift path through that branch is delayed.
+proc shift_pad {target tables {setup_guard ""}} {
     lassign $tables ss_table tt_table ff_table
     set slack [dict create SS [shift_pad_read $ss_table] TT [shift_pad_read $tt_table] FF [shift_pad_read $ff_table]]
     # Shortfall at SS, and at FF the larger of FF's and TT's
@@ -58,6 +100,44 @@ proc shift_pad {target tables} {
         }
     }
     puts "shift_pad: [dict size $needs] register pins under $target ps, [dict size $ports] output ports left to sign-off"
+    if {$setup_guard ne ""} {
+        set starts [dict create]
+        foreach corner {SS TT FF} {
+            set file [open [lindex $tables [lsearch {SS TT FF} $corner]]]
+            foreach line [split [read $file] \n] {
+                set fields [split $line \t]
+                if {[llength $fields] == 3 && [dict exists $needs [lindex $fields 0]]} {
+                    dict set starts [lindex $fields 0] [lindex $fields 1]
+                }
+            }
+            close $file
+        }
+        set moved 0
+        set kept {}
+        dict for {end need} $needs {
+            set slow [expr {[dict exists $need SS] ? [dict get $need SS] : 0}]
+            if {[dict exists $need FF]} {
+                set slow [expr {max($slow, 3.0 * [dict get $need FF])}]
+            }
+            set setup [get_property [get_pins [shift_pad_pattern $end]] slack_max]
+            set pin ""
+            if {$setup - $slow < $setup_guard && [dict exists $starts $end]} {
+                set pin [shift_pad_source_pin [dict get $starts $end] $end]
+            }
+            if {$pin eq ""} {
+                set pin $end
+            } else {
+                incr moved
+            }
+            dict for {side value} $need {
+                if {![dict exists $kept $pin $side] || $value > [dict get $kept $pin $side]} {
+                    dict set kept $pin $side $value
+                }
+            }
+        }
+        puts "shift_pad: $moved endpoints padded on their startpoint's branch, [dict size $kept] pins to pad"
+        set needs $kept
+    }
     # Cells by size; a round puts the smallest that its nominal delay says will do, or the largest
     set cells {HB1xp67_ASAP7_75t_R 11 HB2xp67_ASAP7_75t_R 18 HB3xp67_ASAP7_75t_R 26 HB4xp67_ASAP7_75t_R 34}
     set left $needs
@@ -115,7 +195,7 @@ proc shift_pad {target tables} {
     set_dont_touch $padded
     # Write what was padded, with the functional setup slack left at each pin
     set file [open $::report_dir/5_3_eco_shift_pad.tsv w]
-    puts $file "# delay cells on shift-mode hold misses, target $target ps; written by flow/xbar/shift_pad.tcl"
+    puts $file "# delay cells on shift-mode hold misses, target $target ps; written by flow/lib/shift_pad.tcl"
     puts $file [join {endpoint need_SS_ps need_FF_ps cells func_setup_slack_ps} \t]
     dict for {end need} $needs {
         set ss [expr {[dict exists $need SS] ? [format %.1f [dict get $need SS]] : "-"}]
