@@ -88,7 +88,9 @@ miss stands in ``signoff/pending`` (``flat_timing``). Both ways were tried (reco
 inside the partitions: trials"): the first holds at one corner only, and the second closed the
 partition's endpoints flat but its rebuilt top missed functional setup, so neither is taken. A
 flat session at FF of the clean checkout's rebuild of xbar_11 (record "Both levels: whole
-sign-off from one make signoff") read the same -67.2 ps.
+sign-off from one make signoff") read the same -67.2 ps. A third fix, a window between the
+levels for the shift arrival at a partition's pins, closed flat timing in both modes at every corner on runs vault_pair_w3 and xbar_w2 (record
+"Shift hold inside the partitions: the window between the levels").
 
 Clock skew and insertion
 ------------------------

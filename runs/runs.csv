@@ -81,3 +81,8 @@ vault_pair_8,vault_pair,5_3_eco,-84.5,-447.4,7.9,,,
 vault_pair_9,vault_pair,5_3_eco,2.5,0.0,7.9,,,
 xbar_12,xbar,5_3_eco,37.2,0.0,12.0,,,
 xbar_13,xbar,5_3_eco,-20.7,-52.2,12.0,,8,
+vault_pair_w1,vault_pair,6_final,2.7,0.0,8.3,,0,
+vault_pair_w2,vault_pair,6_final,12.5,0.0,6.3,,0,2961.5
+vault_pair_w3,vault_pair,6_final,3.1,0.0,8.0,,0,2981.4
+xbar_w1,xbar,6_final,22.8,0.0,9.2,,34,9563.4
+xbar_w2,xbar,6_final,38.1,0.0,8.0,,8,9675.4
