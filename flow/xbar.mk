@@ -164,20 +164,28 @@ xbar-check: $(XBAR_BUILD)/placed.def
 xbar-early: $(XBAR_BUILD)/placed.def
 	signoff run signoff/xbar.toml --early $<
 
-# Shift-mode hold of the final layout at each corner, which the flow gate judges
+# Shift-mode hold of the final layout at each corner, which the flow gate also judges
 XBAR_SHIFT_FINAL := $(foreach corner,$(XBAR_SHIFT_CORNERS),$(XBAR_BUILD)/reports/shift_hold_final_$(corner).tsv)
-.PHONY: xbar-shift-check
+.PHONY: xbar-shift-check xbar-shift-check-catch
 xbar-shift-check: $(XBAR_SHIFT_FINAL)
+	scripts/shift_hold_check.sh $^
 
 $(XBAR_BUILD)/reports/shift_hold_final_%.tsv: $(XBAR_BUILD)/6_final.def flow/xbar/shift_hold.tcl
 	$(call xbar_run,shift_hold_final_$*,FLOW_CORNER=$* FLOW_DATABASE=$(XBAR_BUILD)/6_final.odb \
 		SHIFT_HOLD_TABLE=$@ $(LAYOUT) flow/xbar/shift_hold.tcl)
 	@tail -n 1 $(XBAR_LOGS)/shift_hold_final_$*.log
 
+# The shift-hold check must fail on a copy of the slow table with one register pin 3 ps short
+xbar-shift-check-catch: $(XBAR_BUILD)/reports/shift_hold_final_SS.tsv
+	@mkdir -p $(XBAR_BUILD)/catch
+	{ cat $<; printf 'u_allocator.ready_q[0]$$_DFF_P_/SI\tu_allocator.ready_q[1]$$_DFF_P_/QN\t-3.00\n'; } \
+		> $(XBAR_BUILD)/catch/shift_hold_short_SS.tsv
+	scripts/expect_failure.sh "FAIL: shift hold SS" scripts/shift_hold_check.sh $(XBAR_BUILD)/catch/shift_hold_short_SS.tsv
+
 # Skew and insertion delay of each functional clock at both corners, flat across the partitions
 XBAR_CLOCK_RUNS := clock_SS clock_FF
 .PHONY: xbar-scripts xbar-clock-check xbar-clock-check-catch xbar-hold-share xbar-slvt-share
-xbar-scripts: xbar-clock-check xbar-hold-share xbar-slvt-share xbar-shift-check
+xbar-scripts: xbar-clock-check xbar-hold-share xbar-slvt-share $(XBAR_SHIFT_FINAL)
 
 xbar-clock-check: $(XBAR_BUILD)/6_final.def
 	@status=0; for corner in SS FF; do \
