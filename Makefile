@@ -10,7 +10,8 @@ include flow/vault_pair.mk
 include flow/xbar.mk
 -include model/model.mk
 
-.PHONY: help ci bench bench-fast early check-floorplan equivalence signoff signoff-vault_pair signoff-xbar clean
+.PHONY: help ci bench bench-fast early check-floorplan equivalence signoff signoff-vault_pair signoff-xbar \
+	own-checks own-checks-catch clean
 
 help:
 	@echo "make ci          what CI runs: sign-off's design, bench and lock checks, the flow, early checks, equivalence"
@@ -18,7 +19,8 @@ help:
 	@echo "make vault_pair  the partition's flow as far as it goes"
 	@echo "make xbar        the top from RTL to GDS, on the partition's views"
 	@echo "make model       the protocol models (outside CI)"
-	@echo "make signoff     every level from a clean build, then the whole sign-off"
+	@echo "make signoff     every level to GDS and its whole sign-off, then the project's own checks"
+	@echo "make own-checks  the project's own checks on the layouts in build/"
 
 # Sign-off's function checks on the sources
 bench:
@@ -52,16 +54,33 @@ flow-gate-catch:
 # A whole sign-off of each level, on eight cores; SIGNOFF_FLAGS += --record writes the figures
 # to runs/signoff.csv
 SIGNOFF_FLAGS ?= -j 8
+SIGNOFF_LEVELS := vault_pair xbar
 
-signoff: signoff-vault_pair signoff-xbar
+# The project's own checks, run after the sign-off of every level
+OWN_CHECKS := four-state scan-flush check-floorplan vault_pair-clock-check vault_pair-hold-share \
+	vault_pair-slvt-share xbar-clock-check xbar-hold-share xbar-slvt-share xbar-shift-check flat-timing
 
-signoff-vault_pair: vault_pair
+# Build and sign off each level, then run the own checks, all of them even when one fails
+signoff:
+	SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" scripts/signoff.sh $(addprefix --level ,$(SIGNOFF_LEVELS)) $(OWN_CHECKS)
+
+signoff-vault_pair: vault_pair-layout
 	signoff run signoff/vault_pair.toml $(SIGNOFF_FLAGS)
 
 # The top reads the partition's abstract, views and GDS, so the partition is built first
-signoff-xbar: vault_pair
-	$(MAKE) --no-print-directory xbar
+signoff-xbar: vault_pair-layout
+	$(MAKE) --no-print-directory xbar-layout
 	signoff run signoff/xbar.toml $(SIGNOFF_FLAGS)
+
+# Run the own checks alone on the layouts in build/
+own-checks:
+	SIGNOFF_LOGS=build/own_checks scripts/signoff.sh $(OWN_CHECKS)
+
+# The run must fail on the reset check's broken case and still run the check after it
+own-checks-catch:
+	FOUR_STATE_CASE=four_state_vault_valid FOUR_STATE_SEEDS=1 SIGNOFF_LOGS=build/own_checks_catch \
+		scripts/expect_failure.sh "^four-state  *FAIL" scripts/signoff.sh four-state vault_pair-slvt-share
+	grep "^vault_pair-slvt-share  *pass" build/own_checks_catch/summary.txt
 
 clean:
 	rm -rf build/*

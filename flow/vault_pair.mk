@@ -19,9 +19,10 @@ VAULT_PAIR_KEYS := $(VAULT_PAIR_BUILD)/keys
 
 .PHONY: vault_pair vault_pair-synth vault_pair-floorplan vault_pair-place vault_pair-clock \
 	vault_pair-grt vault_pair-route vault_pair-eco vault_pair-final vault_pair-gds \
-	vault_pair-abstract vault_pair-views vault_pair-picture vault_pair-check vault_pair-early FORCE
+	vault_pair-abstract vault_pair-views vault_pair-picture vault_pair-check vault_pair-early vault_pair-layout FORCE
 
-vault_pair: vault_pair-check vault_pair-gds vault_pair-abstract vault_pair-views vault_pair-scripts
+vault_pair: vault_pair-check vault_pair-layout vault_pair-scripts
+vault_pair-layout: vault_pair-gds vault_pair-abstract vault_pair-views
 vault_pair-synth: $(VAULT_PAIR_BUILD)/synth.v
 vault_pair-floorplan: $(VAULT_PAIR_BUILD)/2_floorplan.odb
 vault_pair-place: $(VAULT_PAIR_BUILD)/3_place.def

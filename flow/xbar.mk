@@ -30,9 +30,10 @@ XBAR_LIB_TCL := flow/lib/kit.tcl flow/lib/setup.tcl flow/lib/report.tcl flow/xba
 XBAR_LAYOUT_INPUTS := $(XBAR_SDC) $(XBAR_LIB_TCL)
 
 .PHONY: xbar xbar-synth xbar-floorplan xbar-place xbar-clock xbar-grt xbar-route xbar-eco xbar-final xbar-gds \
-	xbar-picture xbar-check xbar-early
+	xbar-picture xbar-check xbar-early xbar-layout
 
-xbar: xbar-check xbar-gds xbar-scripts
+xbar: xbar-check xbar-layout xbar-scripts
+xbar-layout: xbar-gds
 xbar-synth: $(XBAR_BUILD)/synth.v
 xbar-floorplan: $(XBAR_BUILD)/2_floorplan.odb
 xbar-place: $(XBAR_BUILD)/placed.def

@@ -65,8 +65,17 @@ verdict SIGNOFF PASS counts as signed off.
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, both levels' flows, early sign-off checks, the flow gate, floorplan checks and equivalence |
 | `make vault_pair` | the partition from RTL to GDS, its abstract and timing views |
 | `make xbar` | the top from RTL to GDS, on the partition's views |
-| `make signoff` | every level from a clean build, then the whole sign-off of each |
-| `make four-state`, `make scan-flush`, `make flat-timing` | the project's own checks |
+| `make signoff` | each level to GDS and its whole sign-off, then every own check, with one summary line a step |
+| `make own-checks` | the own checks alone, on the layouts already in `build/` |
+| `make own-checks-catch` | the own checks on the reset check's broken case, which must fail while the next check still runs |
+| `make four-state`, `make scan-flush`, `make flat-timing`, `make check-floorplan`, `make xbar-shift-check` | one own check each |
+| `make vault_pair-clock-check`, `make xbar-clock-check`, `make vault_pair-hold-share`, `make xbar-hold-share`, `make vault_pair-slvt-share`, `make xbar-slvt-share` | one own check each, on the level's final layout |
 | `make model` | the protocol model (outside CI) |
+
+The own checks are listed in `OWN_CHECKS` in the Makefile. `make signoff` runs every step even
+after one has failed, and it fails when any own check fails or a level's verdict is other than
+SIGNOFF PASS. Its logs and summary go to `build/signoff_run/`, and those of `make own-checks` to
+`build/own_checks/`. The constraints set no slew limit on clock paths (`set_max_transition
+-clock_path`), so no own check measures clock slew.
 
 Every build goes to `build/`. Runs and their figures are recorded in `runs/`.
