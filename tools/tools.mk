@@ -17,3 +17,9 @@ TOOL_VERSIONS = { gatesyn --version; laypnr --version; } 2>/dev/null
 
 # Checks of a layout, from DEF
 LAYOUT_CHECK = openroad -no_init -no_splash -exit
+
+# The top's floorplan check, which reads the die's polygon
+OUTLINE_CHECK = openroad -no_init -no_splash -exit
+
+# Extraction of a final DEF for flat timing
+EXTRACTION = openroad -no_init -no_splash -exit
