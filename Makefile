@@ -123,12 +123,12 @@ FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=4 FLAT_PAIR_SIGNOFF=$(FLAT_
 # The layouts are no prerequisites, so that flat timing never starts a level's flow
 flat-parasitics:
 	@mkdir -p build/flat/logs
-	$(FLAT_ENV) FLAT_LEVEL=vault_pair FLAT_LAYOUT=$(VAULT_PAIR_BUILD)/6_final.def $(LAYOUT_CHECK) \
+	$(FLAT_ENV) FLAT_LEVEL=vault_pair FLAT_LAYOUT=$(VAULT_PAIR_BUILD)/6_final.def $(EXTRACTION) \
 		scripts/flat_parasitics.tcl > build/flat/logs/parasitics_vault_pair.log 2>&1 \
 		|| { tail -5 build/flat/logs/parasitics_vault_pair.log; exit 1; }
 	@cat build/flat/vault_pair/source.txt
 	$(FLAT_ENV) FLOW_OUT=$(XBAR_BUILD) FLAT_LEVEL=xbar FLAT_LAYOUT=$(FLAT_TOP_LAYOUT) FLAT_PAIR_LEF=$(XBAR_PAIR_LEF) \
-		$(if $(filter %.odb,$(FLAT_TOP_LAYOUT)),$(LAYOUT),$(LAYOUT_CHECK)) scripts/flat_parasitics.tcl \
+		$(if $(filter %.odb,$(FLAT_TOP_LAYOUT)),$(LAYOUT),$(EXTRACTION)) scripts/flat_parasitics.tcl \
 		> build/flat/logs/parasitics_xbar.log 2>&1 || { tail -5 build/flat/logs/parasitics_xbar.log; exit 1; }
 	@cat build/flat/xbar/source.txt
 

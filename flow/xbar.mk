@@ -1,7 +1,7 @@
 # xbar stages
 #
-# SYNTHESIS, LAYOUT, PICTURE and LAYOUT_CHECK are the tools' commands from tools/tools.mk. A stage
-# reruns when the hash of its inputs changes, as in the partition's stages.
+# SYNTHESIS, LAYOUT, PICTURE, LAYOUT_CHECK and OUTLINE_CHECK are the tools' commands from
+# tools/tools.mk. A stage reruns when the hash of its inputs changes, as in the partition's stages.
 
 XBAR_BUILD ?= build/xbar
 XBAR_THREADS ?= 6
@@ -156,9 +156,9 @@ doc/img/xbar_route.png: $(XBAR_BUILD)/6_final.def flow/xbar/picture.tcl
 # Hold the floorplan to the starting utilization, and the placed layout to the floorplan and scan rules
 xbar-check: $(XBAR_BUILD)/placed.def
 	$(call xbar_run,check_floorplan,XBAR_STAGE=floorplan XBAR_DEF=$(XBAR_BUILD)/floorplan.def \
-		$(LAYOUT_CHECK) scripts/xbar_floorplan_check.tcl)
+		$(OUTLINE_CHECK) scripts/xbar_floorplan_check.tcl)
 	@grep -E "^(FAIL|utilization|xbar)" $(XBAR_LOGS)/check_floorplan.log
-	$(call xbar_run,check,XBAR_DEF=$< $(LAYOUT_CHECK) scripts/xbar_floorplan_check.tcl)
+	$(call xbar_run,check,XBAR_DEF=$< $(OUTLINE_CHECK) scripts/xbar_floorplan_check.tcl)
 	@grep -E "^(FAIL|utilization|xbar)" $(XBAR_LOGS)/check.log
 
 # Sign-off's early checks on the placed layout
