@@ -42,9 +42,9 @@ for table in "$@"; do
         END {
             if (bad) exit 1
             verdict = worst >= 0 ? "pass" : "FAIL"
-            where = end == "" ? "every register pin at or over " bound " ps" : sprintf("worst %.2f ps at %s", worst, end)
-            printf "%s: shift hold %s, %d register pins under %s ps, %s; %d output ports left to sign-off\n",
-                verdict, corner, pins, bound, where, ports
+            where = end == "" ? "none under " bound " ps" : sprintf("worst %.2f ps at %s", worst, end)
+            printf "%s: shift hold %s at register pins, %s (%d under %s ps); %d output ports left to sign-off\n",
+                verdict, corner, where, pins, bound, ports
             exit worst >= 0 ? 0 : 1
         }' "$table" || failed=1
 done
