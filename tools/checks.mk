@@ -11,5 +11,5 @@ export FOUR_STATE_SIM = poppy sim --threads 1 --no-assert --seed $$seed -f $$lis
 # Gate-level simulation of a placed netlist with the kit's cell models, without timing
 export SCAN_SIM = poppy sim --threads 1 -nospecify +incdir+$$include -f $$list --top $$top
 
-# Netlist and chain trace of a placed layout, from DEF
-export SCAN_NETLIST = openroad -no_init -no_splash -exit
+# Netlist and chain trace of a final netlist or a placed layout
+export SCAN_NETLIST = laypnr -no_splash -exit

@@ -16,7 +16,7 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 TOOL_VERSIONS = { gatesyn --version; laypnr --version; } 2>/dev/null
 
 # Checks of a layout, from DEF
-LAYOUT_CHECK = openroad -no_init -no_splash -exit
+LAYOUT_CHECK = laypnr -no_splash -exit
 
 # The top's floorplan check, which reads the die's polygon
 OUTLINE_CHECK = openroad -no_init -no_splash -exit
