@@ -62,7 +62,7 @@ step() {
 require_pass() {
     local last=$((${#names[@]} - 1))
     local found
-    found=$(grep -o "SIGNOFF [A-Z]*" "$logs/${names[$last]}.log" | tail -n 1)
+    found=$(grep -E -o "^SIGNOFF [A-Z]+" "$logs/${names[$last]}.log" | tail -n 1)
     notes[$last]="${found:-no verdict}, ${notes[$last]}"
     if [[ $found != "SIGNOFF PASS" ]]; then
         verdicts[$last]=FAIL
