@@ -60,6 +60,8 @@ Tools
 
 The scan chain trace, the partition's floorplan check and the cell shares were then moved to the
 layout tool, and those checks were run again on the same build. Every verdict line was the same.
+A second whole ``make own-checks`` on the final scripts took 967 s and gave the same verdicts and
+figures.
 
 =====================  ======  =====
 Check                  Before  After

@@ -2,10 +2,6 @@
 # Sign-off run of the levels and the project's own checks
 #
 # Usage: scripts/signoff.sh [--level LEVEL]... CHECK...
-#
-# Each level is built to GDS and judged by the sign-off command, then each CHECK (a make target)
-# runs. Every step runs even when an earlier one failed, so that one run shows all that is
-# broken. A level passes only on SIGNOFF PASS.
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -32,7 +28,8 @@ times=()
 notes=()
 started=$SECONDS
 
-# Run one step with its log under a time limit, and record its verdict and time
+# Run one step with its log under a time limit, and record its verdict and time. A failed step
+# never stops the run, so that one run shows all that is broken.
 step() {
     local name=$1
     shift
