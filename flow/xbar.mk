@@ -204,7 +204,7 @@ xbar-clock-check-catch: $(XBAR_BUILD)/6_final.def
 			$$0 = part[1] "\"" s "\"" part[3]; late = 0 } { print }' \
 		$(dir $(XBAR_PAIR_LEF))vault_pair_SS.lib > $(XBAR_BUILD)/catch/vault_pair_SS_late.lib
 	$(XBAR_ENV) XBAR_PAIR_VIEW=$(XBAR_BUILD)/catch/vault_pair_SS_late.lib FLOW_CORNER=SS \
-		scripts/expect_failure.sh "FAIL: CCLK" $(LAYOUT) scripts/xbar_clock_check.tcl
+		scripts/expect_failure.sh "FAIL: CCLK" env $(LAYOUT) scripts/xbar_clock_check.tcl
 
 # Hold-buffer and SLVT shares of the routed layout
 xbar-hold-share: $(XBAR_BUILD)/6_final.def
