@@ -175,6 +175,18 @@ vault_pair-slvt-share: $(VAULT_PAIR_BUILD)/6_final.def
 	$(call vault_pair_run,slvt_share,FLOW_DEF=$< FLOW_SHARE=slvt $(LAYOUT_CHECK) scripts/vault_pair_cell_share.tcl)
 	@grep -E "^(pass|FAIL)" $(VAULT_PAIR_LOGS)/slvt_share.log
 
+# The share checks must fail on a copy of the layout whose buffers are hold buffers and whose RVT
+# cells are SLVT
+.PHONY: vault_pair-share-catch
+vault_pair-share-catch: $(VAULT_PAIR_BUILD)/6_final.def
+	@mkdir -p $(VAULT_PAIR_BUILD)/catch
+	sed -E 's/ BUFx[0-9a-z]+_ASAP7_75t_(L|R|SL) / HB4xp67_ASAP7_75t_\1 /; s/_ASAP7_75t_R /_ASAP7_75t_SL /' $< \
+		> $(VAULT_PAIR_BUILD)/catch/shares.def
+	FLOW_DEF=$(VAULT_PAIR_BUILD)/catch/shares.def FLOW_SHARE=hold $(VAULT_PAIR_ENV) \
+		scripts/expect_failure.sh "FAIL: hold buffers" $(LAYOUT_CHECK) scripts/vault_pair_cell_share.tcl
+	FLOW_DEF=$(VAULT_PAIR_BUILD)/catch/shares.def FLOW_SHARE=slvt $(VAULT_PAIR_ENV) \
+		scripts/expect_failure.sh "FAIL: SLVT" $(LAYOUT_CHECK) scripts/vault_pair_cell_share.tcl
+
 # Skew and insertion delay of each clock, at each corner and mode
 VAULT_PAIR_CLOCK_RUNS := $(foreach mode,func shift,$(foreach corner,SS FF,clock_$(mode)_$(corner)))
 vault_pair-clock-check: $(VAULT_PAIR_BUILD)/6_final.def

@@ -214,3 +214,15 @@ xbar-hold-share: $(XBAR_BUILD)/6_final.def
 xbar-slvt-share: $(XBAR_BUILD)/6_final.def
 	$(call xbar_run,slvt_share,FLOW_DEF=$< FLOW_SHARE=slvt $(LAYOUT_CHECK) scripts/xbar_cell_share.tcl)
 	@grep -E "^(pass|FAIL)" $(XBAR_LOGS)/slvt_share.log
+
+# The share checks must fail on a copy of the layout whose buffers are hold buffers and whose RVT
+# cells are SLVT
+.PHONY: xbar-share-catch
+xbar-share-catch: $(XBAR_BUILD)/6_final.def
+	@mkdir -p $(XBAR_BUILD)/catch
+	sed -E 's/ BUFx[0-9a-z]+_ASAP7_75t_(L|R|SL) / HB4xp67_ASAP7_75t_\1 /; s/_ASAP7_75t_R /_ASAP7_75t_SL /' $< \
+		> $(XBAR_BUILD)/catch/shares.def
+	FLOW_DEF=$(XBAR_BUILD)/catch/shares.def FLOW_SHARE=hold $(XBAR_ENV) \
+		scripts/expect_failure.sh "FAIL: hold buffers" $(LAYOUT_CHECK) scripts/xbar_cell_share.tcl
+	FLOW_DEF=$(XBAR_BUILD)/catch/shares.def FLOW_SHARE=slvt $(XBAR_ENV) \
+		scripts/expect_failure.sh "FAIL: SLVT" $(LAYOUT_CHECK) scripts/xbar_cell_share.tcl

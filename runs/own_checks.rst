@@ -53,7 +53,13 @@ the partition's SLVT share. The reset check failed at both levels (``vault0_vali
     1 passed, 1 failed
 
 ``make xbar-shift-check-catch`` added a register pin at -3.00 ps to a copy of the slow table,
-and the check failed on it.
+and the check failed on it. ``make vault_pair-share-catch`` and ``make xbar-share-catch`` make
+every buffer of a copy of the final layout a hold buffer and every RVT cell an SLVT cell, and
+both share checks failed at both levels (hold buffers 10.33% and 24.36% of cell area, SLVT
+77.39% and 89.67% of cells). ``make xbar-clock-check-catch`` had stopped with exit 127 before
+its check ran, because the layout command's leading variable assignment was taken as a file
+name. Run through ``env``, it now fails the clock check on the late partition view (CCLK skew
+260.7 ps at SS).
 
 Tools
 -----
@@ -83,5 +89,6 @@ Not run
 
 The sign-off command was not run, so the level steps of ``make signoff`` were not exercised
 beyond building the layouts, which found every stage up to date. The reading of a level's
-verdict was tried on log lines written by hand. The constraints set no slew limit on clock
-paths, so no clock-slew check was written.
+verdict was tried on log lines written by hand. The partition's clock check and the floorplan
+checks of both levels have no catch case yet. The constraints set no slew limit on clock paths,
+so no clock-slew check was written.
