@@ -197,6 +197,19 @@ vault_pair-clock-check: $(VAULT_PAIR_BUILD)/6_final.def
 		grep -E "^(pass|FAIL)" $(VAULT_PAIR_LOGS)/$$run.log || { tail -5 $(VAULT_PAIR_LOGS)/$$run.log; status=1; }; \
 	done; exit $$status
 
+# The floorplan check must fail on a macro turned the wrong way, and the clock check on the placed
+# layout, which has no clock trees yet
+.PHONY: vault_pair-check-catch
+vault_pair-check-catch: $(VAULT_PAIR_BUILD)/3_place.def
+	@mkdir -p $(VAULT_PAIR_BUILD)/catch
+	sed '0,/fakeregfile_64x64 + FIXED \(.*\) FN ;/s//fakeregfile_64x64 + FIXED \1 N ;/' $< \
+		> $(VAULT_PAIR_BUILD)/catch/turned_macro.def
+	FLOW_DEF=$(VAULT_PAIR_BUILD)/catch/turned_macro.def $(VAULT_PAIR_ENV) \
+		scripts/expect_failure.sh "FAIL: u_port0.u_queue.g_macro.*u_macro is" \
+		$(LAYOUT_CHECK) scripts/vault_pair_floorplan_check.tcl
+	FLOW_DATABASE=$(VAULT_PAIR_BUILD)/3_place.odb FLOW_MODE=func FLOW_CORNER=SS $(VAULT_PAIR_ENV) \
+		scripts/expect_failure.sh "FAIL: CCLK" env $(LAYOUT) scripts/vault_pair_clock_check.tcl
+
 # Sign-off's early checks on the placed layout
 vault_pair-early: $(VAULT_PAIR_BUILD)/3_place.def
 	signoff run signoff/vault_pair.toml --early $<

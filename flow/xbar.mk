@@ -161,6 +161,16 @@ xbar-check: $(XBAR_BUILD)/placed.def
 	$(call xbar_run,check,XBAR_DEF=$< $(OUTLINE_CHECK) scripts/xbar_floorplan_check.tcl)
 	@grep -E "^(FAIL|utilization|xbar)" $(XBAR_LOGS)/check.log
 
+# The floorplan check must fail on a buffer macro turned the wrong way
+.PHONY: xbar-check-catch
+xbar-check-catch: $(XBAR_BUILD)/placed.def
+	@mkdir -p $(XBAR_BUILD)/catch
+	sed '0,/fakeregfile_128x64 + FIXED \(.*\) N ;/s//fakeregfile_128x64 + FIXED \1 FS ;/' $< \
+		> $(XBAR_BUILD)/catch/turned_macro.def
+	XBAR_DEF=$(XBAR_BUILD)/catch/turned_macro.def $(XBAR_ENV) \
+		scripts/expect_failure.sh "FAIL: u_link0.u_buffer.g_macro.*u_macro is" \
+		$(OUTLINE_CHECK) scripts/xbar_floorplan_check.tcl
+
 # Sign-off's early checks on the placed layout
 xbar-early: $(XBAR_BUILD)/placed.def
 	signoff run signoff/xbar.toml --early $<

@@ -59,7 +59,10 @@ both share checks failed at both levels (hold buffers 10.33% and 24.36% of cell 
 77.39% and 89.67% of cells). ``make xbar-clock-check-catch`` had stopped with exit 127 before
 its check ran, because the layout command's leading variable assignment was taken as a file
 name. Run through ``env``, it now fails the clock check on the late partition view (CCLK skew
-260.7 ps at SS).
+260.7 ps at SS). ``make vault_pair-check-catch`` and ``make xbar-check-catch`` turn one SRAM of a
+copy of the placed layout the wrong way, and both floorplan checks failed on its orientation.
+The partition's clock check failed on the placed layout, which has no clock trees (CCLK skew
+866.6 ps at SS).
 
 Tools
 -----
@@ -89,6 +92,5 @@ Not run
 
 The sign-off command was not run, so the level steps of ``make signoff`` were not exercised
 beyond building the layouts, which found every stage up to date. The reading of a level's
-verdict was tried on log lines written by hand. The partition's clock check and the floorplan
-checks of both levels have no catch case yet. The constraints set no slew limit on clock paths,
-so no clock-slew check was written.
+verdict was tried on log lines written by hand. The constraints set no slew limit on clock
+paths, so no clock-slew check was written.
