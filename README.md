@@ -70,6 +70,7 @@ verdict SIGNOFF PASS counts as signed off.
 | `make own-checks-catch` | the own checks on the reset check's broken case, which must fail while the next check still runs |
 | `make four-state`, `make scan-flush`, `make flat-timing`, `make check-floorplan`, `make xbar-shift-check` | one own check each |
 | `make vault_pair-clock-check`, `make xbar-clock-check`, `make vault_pair-hold-share`, `make xbar-hold-share`, `make vault_pair-slvt-share`, `make xbar-slvt-share` | one own check each, on the level's final layout |
+| `make four-state-catch`, `make scan-flush-catch`, `make flat-timing-catch`, `make vault_pair-check-catch`, `make xbar-check-catch`, `make xbar-clock-check-catch`, `make vault_pair-share-catch`, `make xbar-share-catch`, `make xbar-shift-check-catch` | each own check on a broken input, which it must fail |
 | `make model` | the protocol model (outside CI) |
 
 The own checks are listed in `OWN_CHECKS` in the Makefile. `make signoff` runs every step even
