@@ -11,7 +11,8 @@ include flow/xbar.mk
 include flow/handoff.mk
 -include model/model.mk
 
-.PHONY: help ci bench bench-fast early check-floorplan equivalence signoff signoff-vault_pair signoff-xbar clean
+.PHONY: help ci bench bench-fast early check-floorplan equivalence signoff signoff-vault_pair signoff-xbar \
+	own-checks own-checks-catch clean
 
 help:
 	@echo "make ci          what CI runs: sign-off's design, bench and lock checks, the flow, early checks, equivalence"
@@ -19,7 +20,8 @@ help:
 	@echo "make vault_pair  the partition's flow as far as it goes"
 	@echo "make xbar        the top from RTL to GDS, on the partition's views"
 	@echo "make model       the protocol models (outside CI)"
-	@echo "make signoff     every level from a clean build, then the whole sign-off"
+	@echo "make signoff     every level to GDS and its whole sign-off, then the project's own checks"
+	@echo "make own-checks  the project's own checks on the layouts in build/"
 
 # Sign-off's function checks on the sources
 bench:
@@ -53,16 +55,34 @@ flow-gate-catch:
 # A whole sign-off of each level, on eight cores; SIGNOFF_FLAGS += --record writes the figures
 # to runs/signoff.csv
 SIGNOFF_FLAGS ?= -j 8
+SIGNOFF_LEVELS := vault_pair xbar
 
-signoff: signoff-vault_pair signoff-xbar
+# The project's own checks, run after the sign-off of every level
+OWN_CHECKS := four-state scan-flush check-floorplan vault_pair-clock-check vault_pair-hold-share \
+	vault_pair-slvt-share xbar-clock-check xbar-hold-share xbar-slvt-share xbar-shift-check xbar-shift-window \
+	flat-timing
 
-signoff-vault_pair: vault_pair
+# Build and sign off each level, then run the own checks, all of them even when one fails
+signoff:
+	SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" scripts/signoff.sh $(addprefix --level ,$(SIGNOFF_LEVELS)) $(OWN_CHECKS)
+
+signoff-vault_pair: vault_pair-layout
 	signoff run signoff/vault_pair.toml $(SIGNOFF_FLAGS)
 
 # The top reads the partition's abstract, views and GDS, so the partition is built first
-signoff-xbar: vault_pair
-	$(MAKE) --no-print-directory xbar
+signoff-xbar: vault_pair-layout
+	$(MAKE) --no-print-directory xbar-layout
 	signoff run signoff/xbar.toml $(SIGNOFF_FLAGS)
+
+# Run the own checks alone on the layouts in build/
+own-checks:
+	SIGNOFF_LOGS=build/own_checks scripts/signoff.sh $(OWN_CHECKS)
+
+# The run must fail on the reset check's broken case and still run the check after it
+own-checks-catch:
+	FOUR_STATE_CASE=four_state_vault_valid FOUR_STATE_SEEDS=1 SIGNOFF_LOGS=build/own_checks_catch \
+		scripts/expect_failure.sh "^four-state  *FAIL" scripts/signoff.sh four-state vault_pair-slvt-share
+	grep "^vault_pair-slvt-share  *pass" build/own_checks_catch/summary.txt
 
 clean:
 	rm -rf build/*
@@ -105,12 +125,12 @@ FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=4 FLAT_PAIR_SIGNOFF=$(FLAT_
 # The layouts are no prerequisites, so that flat timing never starts a level's flow
 flat-parasitics:
 	@mkdir -p build/flat/logs
-	$(FLAT_ENV) FLAT_LEVEL=vault_pair FLAT_LAYOUT=$(VAULT_PAIR_BUILD)/6_final.def $(LAYOUT_CHECK) \
+	$(FLAT_ENV) FLAT_LEVEL=vault_pair FLAT_LAYOUT=$(VAULT_PAIR_BUILD)/6_final.def $(EXTRACTION) \
 		scripts/flat_parasitics.tcl > build/flat/logs/parasitics_vault_pair.log 2>&1 \
 		|| { tail -5 build/flat/logs/parasitics_vault_pair.log; exit 1; }
 	@cat build/flat/vault_pair/source.txt
 	$(FLAT_ENV) FLOW_OUT=$(XBAR_BUILD) FLAT_LEVEL=xbar FLAT_LAYOUT=$(FLAT_TOP_LAYOUT) FLAT_PAIR_LEF=$(XBAR_PAIR_LEF) \
-		$(if $(filter %.odb,$(FLAT_TOP_LAYOUT)),$(LAYOUT),$(LAYOUT_CHECK)) scripts/flat_parasitics.tcl \
+		$(if $(filter %.odb,$(FLAT_TOP_LAYOUT)),$(LAYOUT),$(EXTRACTION)) scripts/flat_parasitics.tcl \
 		> build/flat/logs/parasitics_xbar.log 2>&1 || { tail -5 build/flat/logs/parasitics_xbar.log; exit 1; }
 	@cat build/flat/xbar/source.txt
 

@@ -19,9 +19,10 @@ VAULT_PAIR_KEYS := $(VAULT_PAIR_BUILD)/keys
 
 .PHONY: vault_pair vault_pair-synth vault_pair-floorplan vault_pair-place vault_pair-clock \
 	vault_pair-grt vault_pair-route vault_pair-eco vault_pair-final vault_pair-gds \
-	vault_pair-abstract vault_pair-views vault_pair-picture vault_pair-check vault_pair-early FORCE
+	vault_pair-abstract vault_pair-views vault_pair-picture vault_pair-check vault_pair-early vault_pair-layout FORCE
 
-vault_pair: vault_pair-check vault_pair-gds vault_pair-abstract vault_pair-views vault_pair-scripts
+vault_pair: vault_pair-check vault_pair-layout vault_pair-scripts
+vault_pair-layout: vault_pair-gds vault_pair-abstract vault_pair-views
 vault_pair-synth: $(VAULT_PAIR_BUILD)/synth.v
 vault_pair-floorplan: $(VAULT_PAIR_BUILD)/2_floorplan.odb
 vault_pair-place: $(VAULT_PAIR_BUILD)/3_place.def
@@ -185,6 +186,18 @@ vault_pair-slvt-share: $(VAULT_PAIR_BUILD)/6_final.def
 	$(call vault_pair_run,slvt_share,FLOW_DEF=$< FLOW_SHARE=slvt $(LAYOUT_CHECK) scripts/vault_pair_cell_share.tcl)
 	@grep -E "^(pass|FAIL)" $(VAULT_PAIR_LOGS)/slvt_share.log
 
+# The share checks must fail on a copy of the layout whose buffers are hold buffers and whose RVT
+# cells are SLVT
+.PHONY: vault_pair-share-catch
+vault_pair-share-catch: $(VAULT_PAIR_BUILD)/6_final.def
+	@mkdir -p $(VAULT_PAIR_BUILD)/catch
+	sed -E 's/ BUFx[0-9a-z]+_ASAP7_75t_(L|R|SL) / HB4xp67_ASAP7_75t_\1 /; s/_ASAP7_75t_R /_ASAP7_75t_SL /' $< \
+		> $(VAULT_PAIR_BUILD)/catch/shares.def
+	FLOW_DEF=$(VAULT_PAIR_BUILD)/catch/shares.def FLOW_SHARE=hold $(VAULT_PAIR_ENV) \
+		scripts/expect_failure.sh "FAIL: hold buffers" $(LAYOUT_CHECK) scripts/vault_pair_cell_share.tcl
+	FLOW_DEF=$(VAULT_PAIR_BUILD)/catch/shares.def FLOW_SHARE=slvt $(VAULT_PAIR_ENV) \
+		scripts/expect_failure.sh "FAIL: SLVT" $(LAYOUT_CHECK) scripts/vault_pair_cell_share.tcl
+
 # Skew and insertion delay of each clock, at each corner and mode
 VAULT_PAIR_CLOCK_RUNS := $(foreach mode,func shift,$(foreach corner,SS FF,clock_$(mode)_$(corner)))
 vault_pair-clock-check: $(VAULT_PAIR_BUILD)/6_final.def
@@ -194,6 +207,19 @@ vault_pair-clock-check: $(VAULT_PAIR_BUILD)/6_final.def
 			> $(VAULT_PAIR_LOGS)/$$run.log 2>&1 || status=1; \
 		grep -E "^(pass|FAIL)" $(VAULT_PAIR_LOGS)/$$run.log || { tail -5 $(VAULT_PAIR_LOGS)/$$run.log; status=1; }; \
 	done; exit $$status
+
+# The floorplan check must fail on a macro turned the wrong way, and the clock check on the placed
+# layout, which has no clock trees yet
+.PHONY: vault_pair-check-catch
+vault_pair-check-catch: $(VAULT_PAIR_BUILD)/3_place.def
+	@mkdir -p $(VAULT_PAIR_BUILD)/catch
+	sed '0,/fakeregfile_64x64 + FIXED \(.*\) FN ;/s//fakeregfile_64x64 + FIXED \1 N ;/' $< \
+		> $(VAULT_PAIR_BUILD)/catch/turned_macro.def
+	FLOW_DEF=$(VAULT_PAIR_BUILD)/catch/turned_macro.def $(VAULT_PAIR_ENV) \
+		scripts/expect_failure.sh "FAIL: u_port0.u_queue.g_macro.*u_macro is" \
+		$(LAYOUT_CHECK) scripts/vault_pair_floorplan_check.tcl
+	FLOW_DATABASE=$(VAULT_PAIR_BUILD)/3_place.odb FLOW_MODE=func FLOW_CORNER=SS $(VAULT_PAIR_ENV) \
+		scripts/expect_failure.sh "FAIL: CCLK" env $(LAYOUT) scripts/vault_pair_clock_check.tcl
 
 # Sign-off's early checks on the placed layout
 vault_pair-early: $(VAULT_PAIR_BUILD)/3_place.def

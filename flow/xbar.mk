@@ -1,7 +1,7 @@
 # xbar stages
 #
-# SYNTHESIS, LAYOUT, PICTURE and LAYOUT_CHECK are the tools' commands from tools/tools.mk. A stage
-# reruns when the hash of its inputs changes, as in the partition's stages.
+# SYNTHESIS, LAYOUT, PICTURE, LAYOUT_CHECK and OUTLINE_CHECK are the tools' commands from
+# tools/tools.mk. A stage reruns when the hash of its inputs changes, as in the partition's stages.
 
 XBAR_BUILD ?= build/xbar
 XBAR_THREADS ?= 6
@@ -30,9 +30,10 @@ XBAR_LIB_TCL := flow/lib/kit.tcl flow/lib/setup.tcl flow/lib/report.tcl flow/xba
 XBAR_LAYOUT_INPUTS := $(XBAR_SDC) $(XBAR_LIB_TCL)
 
 .PHONY: xbar xbar-synth xbar-floorplan xbar-place xbar-clock xbar-grt xbar-route xbar-eco xbar-final xbar-gds \
-	xbar-picture xbar-check xbar-early
+	xbar-picture xbar-check xbar-early xbar-layout
 
-xbar: xbar-check xbar-gds xbar-scripts
+xbar: xbar-check xbar-layout xbar-scripts
+xbar-layout: xbar-gds
 xbar-synth: $(XBAR_BUILD)/synth.v
 xbar-floorplan: $(XBAR_BUILD)/2_floorplan.odb
 xbar-place: $(XBAR_BUILD)/placed.def
@@ -155,29 +156,47 @@ doc/img/xbar_route.png: $(XBAR_BUILD)/6_final.def flow/xbar/picture.tcl
 # Hold the floorplan to the starting utilization, and the placed layout to the floorplan and scan rules
 xbar-check: $(XBAR_BUILD)/placed.def
 	$(call xbar_run,check_floorplan,XBAR_STAGE=floorplan XBAR_DEF=$(XBAR_BUILD)/floorplan.def \
-		$(LAYOUT_CHECK) scripts/xbar_floorplan_check.tcl)
+		$(OUTLINE_CHECK) scripts/xbar_floorplan_check.tcl)
 	@grep -E "^(FAIL|utilization|xbar)" $(XBAR_LOGS)/check_floorplan.log
-	$(call xbar_run,check,XBAR_DEF=$< $(LAYOUT_CHECK) scripts/xbar_floorplan_check.tcl)
+	$(call xbar_run,check,XBAR_DEF=$< $(OUTLINE_CHECK) scripts/xbar_floorplan_check.tcl)
 	@grep -E "^(FAIL|utilization|xbar)" $(XBAR_LOGS)/check.log
+
+# The floorplan check must fail on a buffer macro turned the wrong way
+.PHONY: xbar-check-catch
+xbar-check-catch: $(XBAR_BUILD)/placed.def
+	@mkdir -p $(XBAR_BUILD)/catch
+	sed '0,/fakeregfile_128x64 + FIXED \(.*\) N ;/s//fakeregfile_128x64 + FIXED \1 FS ;/' $< \
+		> $(XBAR_BUILD)/catch/turned_macro.def
+	XBAR_DEF=$(XBAR_BUILD)/catch/turned_macro.def $(XBAR_ENV) \
+		scripts/expect_failure.sh "FAIL: u_link0.u_buffer.g_macro.*u_macro is" \
+		$(OUTLINE_CHECK) scripts/xbar_floorplan_check.tcl
 
 # Sign-off's early checks on the placed layout
 xbar-early: $(XBAR_BUILD)/placed.def
 	signoff run signoff/xbar.toml --early $<
 
-# Shift-mode hold of the final layout at each corner, which the flow gate judges
+# Shift-mode hold of the final layout at each corner, which the flow gate also judges
 XBAR_SHIFT_FINAL := $(foreach corner,$(XBAR_SHIFT_CORNERS),$(XBAR_BUILD)/reports/shift_hold_final_$(corner).tsv)
-.PHONY: xbar-shift-check
+.PHONY: xbar-shift-check xbar-shift-check-catch
 xbar-shift-check: $(XBAR_SHIFT_FINAL)
+	scripts/shift_hold_check.sh $^
 
 $(XBAR_BUILD)/reports/shift_hold_final_%.tsv: $(XBAR_BUILD)/6_final.def flow/xbar/shift_hold.tcl
 	$(call xbar_run,shift_hold_final_$*,FLOW_CORNER=$* FLOW_DATABASE=$(XBAR_BUILD)/6_final.odb \
 		SHIFT_HOLD_TABLE=$@ $(LAYOUT) flow/xbar/shift_hold.tcl)
 	@tail -n 1 $(XBAR_LOGS)/shift_hold_final_$*.log
 
+# The shift-hold check must fail on a copy of the slow table with one register pin 3 ps short
+xbar-shift-check-catch: $(XBAR_BUILD)/reports/shift_hold_final_SS.tsv
+	@mkdir -p $(XBAR_BUILD)/catch
+	{ cat $<; printf 'u_allocator.ready_q[0]$$_DFF_P_/SI\tu_allocator.ready_q[1]$$_DFF_P_/QN\t-3.00\n'; } \
+		> $(XBAR_BUILD)/catch/shift_hold_short_SS.tsv
+	scripts/expect_failure.sh "FAIL: shift hold SS" scripts/shift_hold_check.sh $(XBAR_BUILD)/catch/shift_hold_short_SS.tsv
+
 # Skew and insertion delay of each functional clock at both corners, flat across the partitions
 XBAR_CLOCK_RUNS := clock_SS clock_FF
 .PHONY: xbar-scripts xbar-clock-check xbar-clock-check-catch xbar-hold-share xbar-slvt-share
-xbar-scripts: xbar-clock-check xbar-hold-share xbar-slvt-share xbar-shift-check xbar-shift-window
+xbar-scripts: xbar-clock-check xbar-hold-share xbar-slvt-share $(XBAR_SHIFT_FINAL)
 
 xbar-clock-check: $(XBAR_BUILD)/6_final.def
 	@status=0; for corner in SS FF; do \
@@ -222,3 +241,15 @@ xbar-hold-share: $(XBAR_BUILD)/6_final.def
 xbar-slvt-share: $(XBAR_BUILD)/6_final.def
 	$(call xbar_run,slvt_share,FLOW_DEF=$< FLOW_SHARE=slvt $(LAYOUT_CHECK) scripts/xbar_cell_share.tcl)
 	@grep -E "^(pass|FAIL)" $(XBAR_LOGS)/slvt_share.log
+
+# The share checks must fail on a copy of the layout whose buffers are hold buffers and whose RVT
+# cells are SLVT
+.PHONY: xbar-share-catch
+xbar-share-catch: $(XBAR_BUILD)/6_final.def
+	@mkdir -p $(XBAR_BUILD)/catch
+	sed -E 's/ BUFx[0-9a-z]+_ASAP7_75t_(L|R|SL) / HB4xp67_ASAP7_75t_\1 /; s/_ASAP7_75t_R /_ASAP7_75t_SL /' $< \
+		> $(XBAR_BUILD)/catch/shares.def
+	FLOW_DEF=$(XBAR_BUILD)/catch/shares.def FLOW_SHARE=hold $(XBAR_ENV) \
+		scripts/expect_failure.sh "FAIL: hold buffers" $(LAYOUT_CHECK) scripts/xbar_cell_share.tcl
+	FLOW_DEF=$(XBAR_BUILD)/catch/shares.def FLOW_SHARE=slvt $(XBAR_ENV) \
+		scripts/expect_failure.sh "FAIL: SLVT" $(LAYOUT_CHECK) scripts/xbar_cell_share.tcl
