@@ -267,57 +267,45 @@ The test controller must keep to this timing:
   budget.
 * Sample ``scan_out`` on the rising edge of SCLK.
 
-The shift constraints of run xbar_11 time the held inputs with a minimum delay of 0, as if they
-could change on the rising edge, so a change on the falling edge leaves them more hold margin
-than sign-off checked. Capture (``scan_en`` low with ``test_mode`` high) is not a timed mode.
+The shift constraints of both levels time every input from the falling edge, so a change on
+the rising edge is outside what sign-off checked. Capture (``scan_en`` low with ``test_mode``
+high) is not a timed mode.
 
 Shift window inside the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 At the top SCLK reaches each partition's three clock pins (``cclk``, ``vclk``, ``rclk``) through
 three clock muxes and trees, so the three pins do not see it at the same time. In shift the
-crossings between a partition's core, vault and ring registers are hold paths of one clock.
-The arrival at the three pins is therefore held to a window between each pair of pins at SS, TT
-and FF. The partition's shift constraints carry this window, so that its repair closes hold on
-every crossing for any arrival inside it, and the top's clock check holds every copy's pins to
-it. Each entry is how much later SCLK may reach the capturing pin than the launching pin.
+crossings between a partition's core, vault and ring registers are hold paths of one clock. The
+arrival at each pin is therefore held to a window: SCLK, late and derated, may reach a pin at
+most the pin's window after it reaches either of the other two, early and derated. The
+partition's shift constraints carry the window as source latency, so that its own sign-off
+closes every crossing for any arrival inside it, and the top's window check
+(``make xbar-shift-window``) holds every copy's pins to it at each corner.
 
-.. list-table:: Shift window between a partition's clock pins (ps)
+.. list-table:: Shift window at a partition's clock pins (ps)
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - launching pin to capturing pin
+   * - capturing pin
      - SS
      - TT
      - FF
-   * - vault to ring
-     - 180
-     - 165
-     - 170
-   * - core to ring
-     - 150
+   * - ``cclk`` (core)
+     - 140
+     - 125
      - 115
-     - 95
-   * - vault to core
-     - 70
-     - 85
-     - 120
-   * - core to vault
-     - 100
+   * - ``vclk`` (vault)
+     - 130
+     - 90
      - 60
-     - 45
-   * - ring to vault
-     - 35
-     - 35
-     - 35
-   * - ring to core
-     - 35
-     - 35
-     - 50
+   * - ``rclk`` (ring)
+     - 160
+     - 135
+     - 125
 
-These values are the allowances of trial run vault_pair_9 (record "Shift hold inside the
-partitions: trials"). The window lies inside the block and asks nothing of you beyond SCLK at
-the ``sclk`` pin.
+The window lies inside the block and asks nothing of you beyond SCLK at the ``sclk`` pin. Its
+derivation is in the specification's section Clock trees and hold.
 
 PHY obligations
 ---------------
