@@ -45,3 +45,9 @@ proc flow_wide_late_nets {widths} {
 proc flow_skip_noise_cures {} {
     set_signoff_parts -noise_cures 0
 }
+
+# Estimate wires from the layers' resistance and capacitance alone, leaving the extraction rules
+# to extraction
+proc flow_estimate_by_layers {} {
+    set_estimate_model openroad
+}
