@@ -49,11 +49,13 @@ proc xbar_set_wires {} {
 }
 
 # Hold global routing to what detailed routing can fill
-# At full capacity the global routes packed the band over the partition row, where every
-# partition takes about 1,150 wires at its north edge, to 120% of what the router then filled,
-# and the detailed route left 20,665 violations there. M2 loses half its tracks to the cells' pins.
+# The router takes the supply straps, the partitions' obstructions and the notch off each layer's
+# capacity itself, so the adjustments cover only what it does not see. M2 loses about half its
+# tracks to the cells' pin access. On M3 to M7 the grid's via stacks and the drops onto the
+# partitions' pins take under a tenth. At 0.3 on M3 to M6 the first global route overfilled the
+# reduced capacity by 20,299 tracks, which the detailed route then routed clean.
 proc xbar_set_route_capacity {} {
-    foreach {layer share} {M2 0.5 M3 0.3 M4 0.3 M5 0.3 M6 0.3 M7 0.2} {
+    foreach {layer share} {M2 0.5 M3 0.1 M4 0.1 M5 0.1 M6 0.1 M7 0.1} {
         set_global_routing_layer_adjustment $layer $share
     }
 }
