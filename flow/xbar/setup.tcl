@@ -58,6 +58,21 @@ proc xbar_set_route_capacity {} {
     foreach {layer share} {M2 0.5 M3 0.1 M4 0.1 M5 0.1 M6 0.1 M7 0.1} {
         set_global_routing_layer_adjustment $layer $share
     }
+
+    # Keep 0.3 on M5 and M6 over the buffer macros
+    # Their own grid puts M5 straps every 1.08 um, five times the core's, with vias up to M6 at
+    # each M6 strap. At 0.1 there the detailed route left 79 violations on M5 and M6 over the
+    # macro columns (run xbar_g1).
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $::block_macros || ![$inst isFixed]} continue
+        set box [$inst getBBox]
+        set region [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $units} }]
+        foreach layer {M5 M6} {
+            set_global_routing_region_adjustment $region -layer $layer -adjustment 0.3
+        }
+    }
 }
 
 # Open a saved stage with one scene a corner, the first for setup
