@@ -81,3 +81,15 @@ vault_pair_8,vault_pair,5_3_eco,-84.5,-447.4,7.9,,,
 vault_pair_9,vault_pair,5_3_eco,2.5,0.0,7.9,,,
 xbar_12,xbar,5_3_eco,37.2,0.0,12.0,,,
 xbar_13,xbar,5_3_eco,-20.7,-52.2,12.0,,8,
+xbar_g1,xbar,3_place,-127.2,-11688.9,,,,71646
+xbar_g1,xbar,4_cts,19.5,0.0,5.0,,,71789
+xbar_g1,xbar,5_1_grt,23.9,0.0,6.2,157,,72432
+xbar_g1,xbar,5_2_route,43.1,0.0,5.6,0,103,72432
+xbar_g1,xbar,5_3_eco,2.9,0.0,12.0,0,99,72557
+xbar_g1,xbar,6_final,2.9,0.0,12.0,0,99,72557
+xbar_g2,xbar,3_place,-124.8,-1266.6,,,,71589
+xbar_g2,xbar,4_cts,0.3,0.0,5.0,,,72007
+xbar_g2,xbar,5_1_grt,13.7,0.0,6.3,2464,,72578
+xbar_g2,xbar,5_2_route,24.0,0.0,4.9,0,43,72578
+xbar_g2,xbar,5_3_eco,24.3,0.0,12.0,0,8,72702
+xbar_g2,xbar,6_final,24.3,0.0,12.0,0,8,72702
