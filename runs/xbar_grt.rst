@@ -84,8 +84,8 @@ Cause of the pessimism
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The session estimated every wire from the extraction rules, not from the kit's per-layer
-values: ``set_extraction_rules_file`` comes after the kit's ``setRC.tcl`` and takes over the
-estimates. Both were compared with extraction on the baseline's routed database. The spine's
+values: the estimate hook ``flow_estimate_by_rules`` runs after the kit's ``setRC.tcl`` and takes
+over the estimates. Both were compared with extraction on the baseline's routed database. The spine's
 nets (13,364 nets from the spine's launch registers to the partitions' spine pins, through their
 repeaters, 855 mm of wire) use every layer, and a least-squares fit of their extracted
 resistance and capacitance to their routed length on each layer gives:
