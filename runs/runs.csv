@@ -86,3 +86,15 @@ vault_pair_w2,vault_pair,6_final,12.5,0.0,6.3,,0,2961.5
 vault_pair_w3,vault_pair,6_final,3.1,0.0,8.0,,0,2981.4
 xbar_w1,xbar,6_final,22.8,0.0,9.2,,34,9563.4
 xbar_w2,xbar,6_final,38.1,0.0,8.0,,8,9675.4
+xbar_g1,xbar,3_place,-127.2,-11688.9,,,,71646
+xbar_g1,xbar,4_cts,19.5,0.0,5.0,,,71789
+xbar_g1,xbar,5_1_grt,23.9,0.0,6.2,157,,72432
+xbar_g1,xbar,5_2_route,43.1,0.0,5.6,0,103,72432
+xbar_g1,xbar,5_3_eco,2.9,0.0,12.0,0,99,72557
+xbar_g1,xbar,6_final,2.9,0.0,12.0,0,99,72557
+xbar_g2,xbar,3_place,-124.8,-1266.6,,,,71589
+xbar_g2,xbar,4_cts,0.3,0.0,5.0,,,72007
+xbar_g2,xbar,5_1_grt,13.7,0.0,6.3,2464,,72578
+xbar_g2,xbar,5_2_route,24.0,0.0,4.9,0,43,72578
+xbar_g2,xbar,5_3_eco,24.3,0.0,12.0,0,8,72702
+xbar_g2,xbar,6_final,24.3,0.0,12.0,0,8,72702
