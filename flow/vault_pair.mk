@@ -83,7 +83,7 @@ $(VAULT_PAIR_BUILD)/4_cts.odb: $(VAULT_PAIR_KEYS)/clock.key
 
 # Global route, with repair on its wires
 $(VAULT_PAIR_KEYS)/grt.key: $(VAULT_PAIR_BUILD)/4_cts.odb $(VAULT_PAIR_SDC) $(VAULT_PAIR_LAYOUT_TCL) \
-		flow/vault_pair/grt.tcl FORCE
+		flow/lib/keepouts.tcl flow/vault_pair/grt.tcl FORCE
 	$(vault_pair_key)
 
 $(VAULT_PAIR_BUILD)/5_1_grt.odb: $(VAULT_PAIR_KEYS)/grt.key
@@ -107,7 +107,7 @@ $(VAULT_PAIR_BUILD)/5_3_eco.odb: $(VAULT_PAIR_KEYS)/eco.key
 
 # Filler, final layout, DEF and netlist
 $(VAULT_PAIR_KEYS)/final.key: $(VAULT_PAIR_BUILD)/5_3_eco.odb $(VAULT_PAIR_SDC) $(VAULT_PAIR_LAYOUT_TCL) \
-		flow/vault_pair/finish.tcl FORCE
+		flow/lib/keepouts.tcl flow/vault_pair/finish.tcl FORCE
 	$(vault_pair_key)
 
 $(VAULT_PAIR_BUILD)/6_final.def: $(VAULT_PAIR_KEYS)/final.key

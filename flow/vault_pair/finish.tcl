@@ -3,6 +3,7 @@
 source flow/lib/setup.tcl
 source flow/lib/clock.tcl
 source flow/lib/report.tcl
+source flow/lib/keepouts.tcl
 source flow/vault_pair/setup.tcl
 set ::clock_tree_built 1
 set database [flow_env FLOW_DATABASE $block_dir/5_3_eco.odb]
@@ -16,6 +17,9 @@ foreach suffix {L R SL} {
 filler_placement $fillers
 global_connect
 check_placement
+
+# Drop the pins' keep-outs, which only routing needed
+puts "finish: [pin_keepouts_remove] keep-outs removed"
 
 # Write the layout and the netlist
 write_db $block_dir/6_final.odb

@@ -3,9 +3,15 @@
 source flow/lib/setup.tcl
 source flow/lib/clock.tcl
 source flow/lib/report.tcl
+source flow/lib/keepouts.tcl
 source flow/vault_pair/setup.tcl
 set ::clock_tree_built 1
 flow_open_corners $block_dir/4_cts.odb {SS FF}
+
+# Keep the tracks beside each pin free for the top's wires
+# They stay through detailed routing and the routed repair, and the finish takes them away, so
+# that the abstract shows only the routed shapes.
+puts "grt: [pin_keepouts] keep-outs beside the pins"
 
 # Route on the grid
 global_route -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
