@@ -12,4 +12,7 @@ foreach layer {M1 M2 M3 M4 M5 M6} {
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
         [$core xMin] [$core yMin] [$core xMax] [$core yMax]
 }
-write_abstract_lef $block_dir/vault_pair.lef
+
+# Write the band's shapes as they are routed. The default growth merges them into one shape over
+# the pins, and the top's wires onto the pins then break its spacing.
+write_abstract_lef -bloat_factor 0 $block_dir/vault_pair.lef
