@@ -27,6 +27,32 @@ buffer_ports -inputs -outputs
 # Place again for timing, from the start, with the chains in
 global_placement -timing_driven -density $density -random_seed 1
 
+# Stand each lockup latch at the register that launches into it
+# The latch takes that register's clock, but the placer ignores clock nets. In run xbar_14 it took
+# a latch behind the vault strip of u_pair7 across the partition row to the next chain link,
+# 131 um north, and the tree builder then ran that strip's gated clock and its gate up the
+# channel beside the partition: VCLK7 skew rose to 64.2 ps at FF. Only the scan data wire
+# crosses now, and the legalizer below finds the latch a site. The placer's own repeaters on
+# the scan wire are passed on the way back to the register.
+set lockups 0
+set moved 0.0
+foreach inst [$block getInsts] {
+    if {![string match scan_lockup_* [$inst getName]]} continue
+    set driver [scan_driver [[$inst findITerm D] getNet]]
+    while {$driver ne "" && [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+        set driver [scan_driver [[[$driver getInst] findITerm A] getNet]]
+    }
+    if {$driver eq ""} {
+        error "place: no register launches into [$inst getName]"
+    }
+    lassign [$driver getAvgXY] - x y
+    lassign [$inst getLocation] old_x old_y
+    set moved [expr {max($moved, double(abs($x - $old_x) + abs($y - $old_y)) / $micron)}]
+    $inst setLocation $x $y
+    incr lockups
+}
+puts [format "place: %d lockup latches at their launching registers, the farthest moved %.1f um" $lockups $moved]
+
 # Buffer test_mode and scan_en at their ports
 # Case analysis holds them in both modes, so buffer_ports leaves them out and timing sees no edge
 # on them, and repair does not buffer a net that a port drives. Unbuffered, they broke the slew
