@@ -103,6 +103,12 @@ stay at most 64.0 um wide, or the row of eight no longer fits (see :ref:`spec-fl
 balances its CCLK tree and the strip's VCLK sinks against the latencies in the abstract, so a
 partition rebuilt with another tree needs the top's clock tree rebuilt too.
 
+The LEF closes M1 to M6 over the core. In the 0.54 um band between the core and each pin edge it
+shows the partition's wires as routed, not merged into one shape. The partition keeps its own
+wires off the M3 and M5 tracks on either side of every pin, over the pin's length and two track
+pitches more, so your wire can come down onto any pin from outside the block. If you replace the
+abstract, keep the band's shapes exact, since a merged obstruction covers the pins.
+
 Power
 -----
 

@@ -81,3 +81,17 @@ vault_pair_8,vault_pair,5_3_eco,-84.5,-447.4,7.9,,,
 vault_pair_9,vault_pair,5_3_eco,2.5,0.0,7.9,,,
 xbar_12,xbar,5_3_eco,37.2,0.0,12.0,,,
 xbar_13,xbar,5_3_eco,-20.7,-52.2,12.0,,8,
+vault_pair_10,vault_pair,5_1_grt,12.5,0.0,5.1,0,,
+vault_pair_10,vault_pair,5_2_route,17.7,0.0,5.0,0,0,
+vault_pair_10,vault_pair,5_3_eco,6.0,0.0,7.9,0,0,
+vault_pair_10,vault_pair,6_final,6.0,0.0,7.9,0,0,2948
+xbar_14,xbar,3_place,-35.7,-966.4,,,,71581
+xbar_14,xbar,5_1_grt,4.4,0.0,5.9,15465,,
+xbar_14,xbar,5_2_route,36.9,0.0,3.5,0,0,
+xbar_14,xbar,5_3_eco,36.8,0.0,12.0,0,0,
+xbar_14,xbar,6_final,36.8,0.0,12.0,0,0,72813
+xbar_15,xbar,3_place,-35.7,-977.6,,,,71581
+xbar_15,xbar,5_1_grt,46.8,0.0,5.3,14413,,
+xbar_15,xbar,5_2_route,61.1,0.0,2.0,0,0,
+xbar_15,xbar,5_3_eco,60.6,0.0,9.4,0,0,
+xbar_15,xbar,6_final,60.6,0.0,9.4,0,0,72855

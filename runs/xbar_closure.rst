@@ -59,6 +59,8 @@ left the same eight. Sign-off's DRC deck finds nothing there in the merged GDS. 
 against an abstract written with the partition's real shapes in the band (bloat factor 1 in place of 10), the same routed top reads 96 such markers, twelve a
 partition, so the band's real shapes crowd the top's access to the pins. The cure belongs to the
 partition's pin band (its own M5 wires keep clear of the pin stubs) and was not made.
+It was made later, in the partition's routing and abstract (runs vault_pair_10 and xbar_15,
+record "vault_pair: pin band").
 
 Spine timing
 ------------

@@ -29,10 +29,15 @@ inside the partitions by 70.4 ps, where the top's shift trees reach a partition'
 pins at different times (record "Flat timing across the hierarchy"); trials that pad the
 partition's crossings for that skew closed the partition's side but their rebuilt top missed
 functional setup, so none is taken (record "Shift hold inside the partitions: trials"); the
-router reports 8 violations at the partitions' pin band, which sign-off's routing and DRC checks
-pass; the top's first global route exceeds its adjusted capacity; and the locked cell limits are
+top's first global route exceeds its adjusted capacity; and the locked cell limits are
 twice the specification's plan. CI (`make ci`) passes all eleven steps on a fresh clone with an
 empty HOME, of 96938d7 (2,185 s) and of 4cd74be, which adds only records (1,942 s).
+
+Since then the partition keeps the tracks beside its pins free of its own wires and its abstract
+shows the pin band as routed, so the top routes with no router violation, where xbar_11 had 8
+(runs vault_pair_10 and xbar_15, record "vault_pair: pin band"). Those two layouts have not been
+through the whole sign-off, so the table below still gives the signed-off layouts' figures, with
+the router violations of both.
 
 | target (specification) | vault_pair | xbar | run |
 |---|---|---|---|
@@ -50,7 +55,7 @@ empty HOME, of 96938d7 (2,185 s) and of 4cd74be, which adds only records (1,942 
 | link rate, one beat per link clock | 100% | 100% | bench, workload |
 | coverage 90% of lines and branches; mutants 85% / 70% | 100% / 99.27%; 90% / 90% | passes; mutants pass | sign-off |
 | DRC, LVS | pass, pass | pass (deck on 287 of 1,431 windows), pass | sign-off |
-| router violations | 0 | 8 (one a partition, at its pin band; sign-off's routing check passes) | flow gate |
+| router violations | 0 | 0 on xbar_15; 8 on xbar_11, at the partitions' pin band | flow gate |
 
 Flat timing across both levels is recorded in "Flat timing across the hierarchy", and the trials on its shift-mode miss in "Shift hold inside the partitions: trials" (both in `runs/`).
 
