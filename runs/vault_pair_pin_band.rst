@@ -119,12 +119,34 @@ setup did not get worse, so no run was made to split the effects of the keep-out
 abstract. Hold at FF fell by 2.5 ps and still passes. The flow's timer reads the vault outputs'
 shift hold at -83.8 ps at FF (``vault0_valid`` from ``u_strip0.vault_valid[0]``), against -25.4 ps
 on xbar_11. The flow times an output against the late arrival at its reference register and
-sign-off against the early one, and sign-off passed xbar_11's outputs.
+sign-off against the early one, and sign-off passes these outputs on xbar_15 too (next section).
+
+Sign-off's timing on xbar_15
+----------------------------
+
+``signoff run signoff/xbar.toml --only slack -j 4`` on xbar_15 (1,363 s) passes functional setup
+(+62.1 ps at SS) and hold (+10.1 ps at FF) and the shift mode's outputs, and fails shift-mode hold
+on held input ports into their first register:
+
+.. code-block:: text
+
+   fail hold/shift/SS: -0.015481 ns (at least 0), vault6_credit to u_strip3.pair_credit[0]$_DFF_P_/D; 75 of 32272 endpoints miss, by 0.376 ns in all
+   fail hold/shift/TT: -0.010501 ns (at least 0), vault6_credit to u_strip3.pair_credit[0]$_DFF_P_/D; 12 of 32272 endpoints miss, by 0.0495 ns in all
+   fail hold/shift/FF: -0.013568 ns (at least 0), crst_n to core_rst_pin$_DFF_P_/D; 2 of 32272 endpoints miss, by 0.01675 ns in all
+
+The flow's shift timing reads the worst of these (``vault6_credit`` into
+``u_strip3.pair_credit[0]``) at +10.6 ps at SS, so the routed repair did not pad it. On xbar_11
+the flow's worst shift hold at SS was below sign-off's (+19.0 against +22.4 ps), and on xbar_15
+it is 26 ps above it. The cause of that difference was not found, and this miss is listed in
+``signoff/pending`` (``xbar:slack``). The same run's reports also show slew over the 320 ps limit
+at SS on the SI pin of ``u_link1.u_receive.buffer_wdata[16]`` (357 ps), at the end of a 181 um
+wire from the repeater after ``scan_in[3]``, and by up to 3.9 ps at five repeaters of the
+``scan_en`` tree. The flow's own slew report is clean, and sign-off's electrical check was not run.
 
 Not checked
 -----------
 
-Neither layout has been through the whole sign-off, and flat timing was not rerun, so the
-shift-mode output figures above and the partitions' shift hold in flat timing are not judged.
-CI (``make ci``) was not run on this change. The router's violations were counted by the flow's
-own reports, and no DRC deck was run on the merged GDS.
+Neither layout has been through the whole sign-off: of the top only the slack group was run, and
+the partition's sign-off was not run. Flat timing was not rerun. CI (``make ci``) was not run on
+this change. The router's violations were counted by the flow's own reports, and no DRC deck was
+run on the merged GDS.

@@ -36,8 +36,10 @@ empty HOME, of 96938d7 (2,185 s) and of 4cd74be, which adds only records (1,942 
 Since then the partition keeps the tracks beside its pins free of its own wires and its abstract
 shows the pin band as routed, so the top routes with no router violation, where xbar_11 had 8
 (runs vault_pair_10 and xbar_15, record "vault_pair: pin band"). Those two layouts have not been
-through the whole sign-off, so the table below still gives the signed-off layouts' figures, with
-the router violations of both.
+through the whole sign-off. Sign-off's slack group on xbar_15 passes functional setup and hold
+and misses shift-mode hold on held input ports by 15.5 ps at SS, which `signoff/pending` lists.
+The table below therefore still gives the signed-off layouts' figures, with the router
+violations of both.
 
 | target (specification) | vault_pair | xbar | run |
 |---|---|---|---|
