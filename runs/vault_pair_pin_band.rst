@@ -119,14 +119,25 @@ setup did not get worse, so no run was made to split the effects of the keep-out
 abstract. Hold at FF fell by 2.5 ps and still passes. The flow's timer reads the vault outputs'
 shift hold at -83.8 ps at FF (``vault0_valid`` from ``u_strip0.vault_valid[0]``), against -25.4 ps
 on xbar_11. The flow times an output against the late arrival at its reference register and
-sign-off against the early one, and sign-off passes these outputs on xbar_15 too (next section).
+sign-off against the early one. Sign-off passed xbar_11's outputs, and its report on xbar_15
+(next section) names only input paths among the worst.
 
-Sign-off's timing on xbar_15
-----------------------------
+Sign-off's timing
+-----------------
+
+``signoff run signoff/vault_pair.toml --only slack,electrical -j 4`` passes both groups on
+vault_pair_10, in both modes at SS, TT and FF (setup +6.7 ps, hold +7.5 ps; the signed-off layout
+read +6.1 and +6.5 ps):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 100 s
+   PASS  slack        36 of 36 items passed, 100 s
+   figures: period_ns=0.709 setup_slack_ns=0.006685 hold_slack_ns=0.007506
 
 ``signoff run signoff/xbar.toml --only slack -j 4`` on xbar_15 (1,363 s) passes functional setup
-(+62.1 ps at SS) and hold (+10.1 ps at FF) and the shift mode's outputs, and fails shift-mode hold
-on held input ports into their first register:
+(+62.1 ps at SS) and hold (+10.1 ps at FF) and fails shift-mode hold. The worst paths that its
+reports list are all held input ports into their first register:
 
 .. code-block:: text
 
@@ -146,7 +157,6 @@ wire from the repeater after ``scan_in[3]``, and by up to 3.9 ps at five repeate
 Not checked
 -----------
 
-Neither layout has been through the whole sign-off: of the top only the slack group was run, and
-the partition's sign-off was not run. Flat timing was not rerun. CI (``make ci``) was not run on
+Neither layout has been through the whole sign-off: only the groups named above were run. Flat timing was not rerun. CI (``make ci``) was not run on
 this change. The router's violations were counted by the flow's own reports, and no DRC deck was
 run on the merged GDS.
