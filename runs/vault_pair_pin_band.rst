@@ -152,7 +152,15 @@ it is 26 ps above it. The cause of that difference was not found, and this miss 
 ``signoff/pending`` (``xbar:slack``). The same run's reports also show slew over the 320 ps limit
 at SS on the SI pin of ``u_link1.u_receive.buffer_wdata[16]`` (357 ps), at the end of a 181 um
 wire from the repeater after ``scan_in[3]``, and by up to 3.9 ps at five repeaters of the
-``scan_en`` tree. The flow's own slew report is clean, and sign-off's electrical check was not run.
+``scan_en`` tree. The flow's own slew report is clean. Sign-off's electrical group then failed on
+the same six pins and on one unbuffered scan input, whose cause was not looked into:
+
+.. code-block:: text
+
+   FAIL  electrical   10 of 13 items passed, 1365 s
+   fail slew/func/SS: 6 pins over; worst u_link1.u_receive.buffer_wdata[16]$_DFF_P_/SI 0.3572 ns (at most 0.32), rebuffer3480/A 0.3239 ns (at most 0.32)
+   fail slew/shift/SS: 6 pins over; worst u_link1.u_receive.buffer_wdata[16]$_DFF_P_/SI 0.3572 ns (at most 0.32), rebuffer3480/A 0.3239 ns (at most 0.32)
+   fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[6]
 
 Not checked
 -----------

@@ -37,8 +37,8 @@ Since then the partition keeps the tracks beside its pins free of its own wires 
 shows the pin band as routed, so the top routes with no router violation, where xbar_11 had 8
 (runs vault_pair_10 and xbar_15, record "vault_pair: pin band"). Those two layouts have not been
 through the whole sign-off. Sign-off's slack group on xbar_15 passes functional setup and hold
-and misses shift-mode hold by 15.5 ps at SS, worst on held input ports, which `signoff/pending`
-lists. The partition passes sign-off's slack and electrical groups. The table below therefore
+and misses shift-mode hold by 15.5 ps at SS, worst on held input ports, and its electrical
+group fails on slew at 6 pins and one unbuffered scan input, all listed in `signoff/pending`. The partition passes sign-off's slack and electrical groups. The table below therefore
 still gives the signed-off layouts' figures, with the router violations of both.
 
 | target (specification) | vault_pair | xbar | run |
