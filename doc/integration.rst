@@ -338,6 +338,12 @@ Present one word at a time, for one RCLK cycle while ``ring_ready`` is high, and
 word is lost, so present it again once ``ring_ready`` is high. The ring word and the registers
 are in :ref:`interface`.
 
+The LEF closes M1 to M6 over the core. In the 0.54 um band between the core and each pin edge it
+shows the partition's wires as routed, not merged into one shape. The partition keeps its own
+wires off the M3 and M5 tracks on either side of every pin, over the pin's length and two track
+pitches more, so your wire can come down onto any pin from outside the block. If you replace the
+abstract, keep the band's shapes exact, since a merged obstruction covers the pins.
+
 Power
 -----
 

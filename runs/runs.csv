@@ -98,3 +98,17 @@ xbar_g2,xbar,5_1_grt,13.7,0.0,6.3,2464,,72578
 xbar_g2,xbar,5_2_route,24.0,0.0,4.9,0,43,72578
 xbar_g2,xbar,5_3_eco,24.3,0.0,12.0,0,8,72702
 xbar_g2,xbar,6_final,24.3,0.0,12.0,0,8,72702
+vault_pair_10,vault_pair,5_1_grt,12.5,0.0,5.1,0,,
+vault_pair_10,vault_pair,5_2_route,17.7,0.0,5.0,0,0,
+vault_pair_10,vault_pair,5_3_eco,6.0,0.0,7.9,0,0,
+vault_pair_10,vault_pair,6_final,6.0,0.0,7.9,0,0,2948
+xbar_14,xbar,3_place,-35.7,-966.4,,,,71581
+xbar_14,xbar,5_1_grt,4.4,0.0,5.9,15465,,
+xbar_14,xbar,5_2_route,36.9,0.0,3.5,0,0,
+xbar_14,xbar,5_3_eco,36.8,0.0,12.0,0,0,
+xbar_14,xbar,6_final,36.8,0.0,12.0,0,0,72813
+xbar_15,xbar,3_place,-35.7,-977.6,,,,71581
+xbar_15,xbar,5_1_grt,46.8,0.0,5.3,14413,,
+xbar_15,xbar,5_2_route,61.1,0.0,2.0,0,0,
+xbar_15,xbar,5_3_eco,60.6,0.0,9.4,0,0,
+xbar_15,xbar,6_final,60.6,0.0,9.4,0,0,72855
