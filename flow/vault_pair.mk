@@ -5,7 +5,7 @@
 # when that hash changes.
 
 VAULT_PAIR_BUILD ?= build/vault_pair
-VAULT_PAIR_THREADS ?= 6
+VAULT_PAIR_THREADS ?= 8
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 VAULT_PAIR_RTL ?= rtl/xbar_pkg.sv rtl/lib/bit_sync.sv rtl/lib/gray_sync.sv rtl/lib/reset_sync.sv \
 	rtl/lib/clock_gate.sv rtl/lib/buffer_handshake.sv rtl/vault_queue.sv rtl/vault_lane_select.sv \

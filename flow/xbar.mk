@@ -4,7 +4,7 @@
 # tools/tools.mk. A stage reruns when the hash of its inputs changes, as in the partition's stages.
 
 XBAR_BUILD ?= build/xbar
-XBAR_THREADS ?= 6
+XBAR_THREADS ?= 8
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 XBAR_RTL ?= rtl/xbar_pkg.sv rtl/lib/bit_sync.sv rtl/lib/gray_sync.sv rtl/lib/reset_sync.sv \
 	rtl/lib/clock_gate.sv rtl/lib/clock_mux.sv rtl/lib/buffer_handshake.sv rtl/input_buffer.sv \
