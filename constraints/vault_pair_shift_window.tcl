@@ -77,3 +77,4 @@ proc shift_window_scan_root {port} {
     }
     error "shift window: no register behind $port"
 }
+

@@ -3,6 +3,10 @@ include = "signoff/vault_pair.limits.toml"
 design = "designs/vault_pair.json"
 patience = 2
 
+# In shift the three clock pins carry one test clock, as SCLK (cclk), SCLK_VAULT (vclk) and
+# SCLK_RING (rclk), so that each can hold its own window of the top's arrival
+related_clocks = [["SCLK", "SCLK_VAULT", "SCLK_RING"]]
+
 [files]
 synth = "build/vault_pair/synth.v"
 def = "build/vault_pair/6_final.def"
@@ -15,6 +19,13 @@ sdc = ["constraints/vault_pair_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/vault_pair_shift.sdc"]
+
+# The vault and ring pins' share of the test clock, bound as SCLK is
+[[timing.clock]]
+name = "SCLK_*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.021]
 
 [[macro]]
 name = "fakeregfile_64x64"
@@ -35,14 +46,14 @@ output_ns = [0.0, 0.3545]
 
 # Scan shift: the vault reset comes from the top's port, which the test controller changes on
 # SCLK's falling edge, and the other ports meet the top's registers. The shift constraints add
-# the window of the capturing pin to each input's minimum delay and give the reference pin's
-# window (at most 140 ps) back to each output's, since the window moves the partition's pins
+# the window of the capturing pin to each input's minimum delay and that of the reference
+# register's pin to each output's (at most 160 ps), since the window moves the partition's pins
 # and not the top's registers.
 [[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [5.0, 5.0]
-output_ns = [0.14, 5.0]
+output_ns = [0.16, 5.0]
 
 # Port budgets of the partition, shares of its clocks that the top leaves it
 [[timing.port]]
