@@ -53,6 +53,51 @@ foreach inst [$block getInsts] {
 }
 puts [format "place: %d lockup latches at their launching registers, the farthest moved %.1f um" $lockups $moved]
 
+# Buffer the scan inputs at their ports and repeat them on their way
+# The functional constraints hold scan_in at 0, so buffer_ports leaves them out, and their wires
+# run from the notch's edge to the chains' first flops in the link units, up to 400 um. Repair
+# drove them on its estimates, which read the slew at the far end of scan_in[3] at 233 ps where
+# sign-off read 342 ps against the 320 ps limit (run xbar_16). Each gets a buffer at its port
+# and a repeater every 60 um towards its first flop, kept from later repairs.
+set scan_repeaters {}
+foreach port [get_ports {scan_in[*]}] {
+    set name [get_full_name $port]
+    set index [string trim [string range $name [string first \[ $name] end] {[]}]
+    set term [$block findBTerm $name]
+    set net [$term getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1} {
+        error "place: $name reaches [llength $loads] pins, not one first flop"
+    }
+    set load [lindex $loads 0]
+    lassign [$load getAvgXY] - load_x load_y
+    set box [$term getBBox]
+    set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set length [expr {double(abs($port_x - $load_x) + abs($port_y - $load_y)) / $micron}]
+    set steps [expr {max(1, int(ceil($length / 60.0)))}]
+    set pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+    for {set step 0} {$step <= $steps} {incr step} {
+        set share [expr {double($step) / $steps}]
+        set x [expr {($load_x + $share * ($port_x - $load_x)) / double($micron)}]
+        set y [expr {($load_y + $share * ($port_y - $load_y)) / double($micron)}]
+        set repeater [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pin -location [list $x $y] \
+            -buffer_name scan_in_${index}_repeat_$step -net_name scan_in_${index}_repeat_${step}_net]
+        if {[catch {get_full_name $repeater} repeater_name]} {
+            set repeater_name [$repeater getName]
+        }
+        lappend scan_repeaters $repeater_name
+        set pin [get_pins $repeater_name/A]
+    }
+}
+set_dont_touch [get_cells $scan_repeaters]
+puts "place: [llength $scan_repeaters] buffers and repeaters on the scan inputs"
+
 # Buffer test_mode and scan_en at their ports
 # Case analysis holds them in both modes, so buffer_ports leaves them out and timing sees no edge
 # on them, and repair does not buffer a net that a port drives. Unbuffered, they broke the slew
