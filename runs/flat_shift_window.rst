@@ -112,6 +112,74 @@ router violations             0               0               34              8
 The top's shift delay cells fell from 784 (xbar_11) and 2,072 (xbar_13) to 278, because no
 input needs one now.
 
+Into the release layouts
+------------------------
+
+The window was then built together with the partition's pin band (record "vault_pair: pin
+band") and the top's estimates and layer adjustments at global route (record "Estimates
+against extraction, and the adjusted capacity"), at eight threads, as runs vault_pair_11 and
+xbar_16. Three changes followed, each found on those runs:
+
+* Sign-off's constraint check takes source latency on clocks only ("set a source latency on
+  the clock, not on a pin or port"), so the partition's shift constraints now put SCLK on
+  ``cclk``, SCLK_VAULT on ``vclk`` and SCLK_RING on ``rclk``, one period and edges, each with its
+  window, and the sign-off configuration declares the three related. Sign-off keeps a clock's
+  late source latency against a port even where the port's reference register shares the
+  clock, so each input's minimum delay takes its capturing pin's window and each output's its
+  reference register's (queue outputs read -62.8 ps at SS without it). The shift tables came out
+  with the same 137 padded pins, and the partition was rebuilt as vault_pair_12.
+* The window check set the capturing pin's late arrival against the launching pin's early one
+  from the port, so the derates of the shared SCLK wiring counted twice. It now takes off the
+  difference of late and early arrival at the last pin that the two paths share, as timing
+  does: 5.5 ps between the vault and ring pins on xbar_16 (the port's input buffer only) and
+  21 ps between the core and ring pins. With it, xbar_16 passed the check, its worst spread
+  vault to ring on ``u_pair1`` at 157.4 ps against 160 at SS, and flat timing passed in both
+  modes at every corner (shift hold +22.7 / +13.8 / +2.3 ps).
+* Sign-off's electrical group failed on xbar_16: ``scan_in[4]`` to ``scan_in[7]`` met their first
+  flops with no buffer, and the far end of ``scan_in[3]`` read 342 ps of slew against 320 (the
+  layout tool's estimate of the same pin read 233 ps). The top now buffers each scan input at
+  its port and repeats it every 60 um (run xbar_17), and the electrical group passes.
+
+The window on the release top
+-----------------------------
+
+On xbar_17 the window check fails at two pairs, by 7.0 ps and 0.9 ps::
+
+   FAIL: shift window SS core to vault 137.0 ps at u_pair6, window 130.0 ps
+   FAIL: shift window TT vault to ring 135.9 ps at u_pair1, window 135.0 ps
+
+The top's placement moved with the scan repeaters, and with it the core-to-vault spread of
+``u_pair6`` by 32 ps (104.8 ps on xbar_16). Each top layout so far has moved the pins' spread
+by up to 56 ps (vault to ring at SS: 107.1 on xbar_w2, 162.9 without the shared-wiring credit
+on xbar_16), more than the 25 ps that the window keeps for it. The worst spread of each pair
+with the shared-wiring credit, in ps:
+
+===============  =====================  =====================  ====================
+launch, capture  xbar_16, SS / TT / FF  xbar_17, SS / TT / FF  window, SS / TT / FF
+===============  =====================  =====================  ====================
+vault, ring      157.4 / 127.5 / 112.6  156.3 / 135.9 / 124.7  160 / 135 / 125
+core, ring       105.2 / 76.3 / 59.8    126.7 / 88.9 / 67.4    160 / 135 / 125
+vault, core      115.7 / 97.8 / 90.5    112.4 / 104.6 / 101.7  140 / 125 / 115
+ring, core       57.9 / 45.5 / 38.0     64.4 / 43.2 / 41.8     140 / 125 / 115
+core, vault      104.8 / 56.0 / 24.3    137.0 / 72.1 / 31.7    130 / 90 / 60
+ring, vault      91.7 / 49.0 / 21.2     90.2 / 41.0 / 9.4      130 / 90 / 60
+===============  =====================  =====================  ====================
+
+A window wide enough for every top so far and 35 ps more (``cclk`` 155 / 140 / 140,
+``vclk`` 175 / 110 / 70, ``rclk`` 195 / 175 / 160 ps) was tried on the partition (run
+vault_pair_13): the routed repair took 407 delay cells on 158 pins, and functional setup at SS
+fell to -158.7 ps (TNS -5,251 ps), on the error counters, whose increment paths pass the
+padded pins (``u_ring_node.counter_write`` to ``u_port0.u_error_counter.count[14]``). The
+setup guard of the padding, which moves a pad to the startpoint's branch, did not keep those
+paths. The wide window was not taken, and its top was not built.
+
+So the window holds the partition's crossings only as long as each new top brings its pins
+back within 25 ps of the spreads that set it, and the partition cannot pad for much more
+without losing functional setup. What remains is a structural change: a shift clock pin on
+each partition, with clock muxes at its three roots, so that the three trees share the
+partition's own pin and the spread no longer depends on the top. It is an architecture change
+after RTL freeze, which needs its own review, and it was not made here.
+
 What failed or is left
 ----------------------
 

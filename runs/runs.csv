@@ -112,3 +112,16 @@ xbar_15,xbar,5_1_grt,46.8,0.0,5.3,14413,,
 xbar_15,xbar,5_2_route,61.1,0.0,2.0,0,0,
 xbar_15,xbar,5_3_eco,60.6,0.0,9.4,0,0,
 xbar_15,xbar,6_final,60.6,0.0,9.4,0,0,72855
+vault_pair_11,vault_pair,6_final,2.7,0.0,8.0,0,0,
+xbar_16,xbar,6_final,26.1,0.0,8.7,3623,0,
+vault_pair_12,vault_pair,4_cts,3.4,0.0,5.2,,,4791
+vault_pair_12,vault_pair,5_1_grt,8.2,0.0,5.5,0,,4832
+vault_pair_12,vault_pair,5_2_route,12.2,0.0,5.6,,0,4832
+vault_pair_12,vault_pair,5_3_eco,2.9,0.0,8.0,,0,4883
+vault_pair_12,vault_pair,6_final,2.9,0.0,8.0,,0,4883
+xbar_17,xbar,4_cts,-0.8,-2.1,5.1,,,71943
+xbar_17,xbar,5_1_grt,-14.0,-45.8,6.6,3531,,72613
+xbar_17,xbar,5_2_route,33.0,0.0,5.3,,0,72613
+xbar_17,xbar,5_3_eco,33.0,0.0,9.4,,0,72656
+xbar_17,xbar,6_final,33.0,0.0,9.4,,0,72656
+vault_pair_13,vault_pair,6_final,-158.7,-5251.2,8.0,,0,
