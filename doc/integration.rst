@@ -507,15 +507,19 @@ limits of the views:
   worse than in the top's own timing, by up to 50 ps at ``scan_out`` and 39 ps at the vault
   ports at SS.
 * An input pin's view holds the whole wire to its first buffer as one capacitance, so your
-  driver's delay into it differs from its delay into the routed wire. On the link pins setup
-  reads up to 11 ps worse and hold up to 9 ps better than in the top's own timing at SS.
+  driver's delay into it differs from its delay into the routed wire. On the link pins of the
+  release layout (run xbar_17) setup reads up to 21.2 ps better and hold up to 15.6 ps worse
+  than in the top's own timing at SS (11 ps and 9 ps the other way on xbar_11). Keep 25 ps of
+  setup margin on the ``link<L>_data`` inputs when you time the chip with the top's view.
+* In the shift mode the partition's window at its three clock pins is left out of its views,
+  which carry one clock on the three pins.
 * The reset pins (``crst_n``, ``rrst_n``, ``lrst<L>_n``, ``vrst<P>_n``) are bounded with
   ``-ignore_clock_latency``, which an arc cannot express. Through a view their setup slack reads
   better by the clock tree's insertion delay (175 to 403 ps at SS), so take the block's own
   figures for them.
-* In the shift mode the partition's clock pins take one clock, so every arc of
-  ``vault_pair_shift_<corner>.lib`` refers to ``cclk``. The skew between the top's shift trees at
-  a partition's ``cclk``, ``vclk`` and ``rclk`` pins is not seen through these views.
+* Every arc of ``vault_pair_shift_<corner>.lib`` therefore refers to ``cclk``. The skew between
+  the top's shift trees at a partition's ``cclk``, ``vclk`` and ``rclk`` pins is not seen through
+  these views, and the top's window check holds it.
 * The top's shift views are timed with the partition's functional views, as the top's sign-off
   times them.
 * The views leave out path exceptions given with ``-through`` or ``-to`` (the bounds through the

@@ -132,3 +132,30 @@ the top. Of the flattened SDC files only the top's functional one was read by a 
 were not compared with the abstracts. The sign-off command was not run on any hand-off file.
 All slacks here rest on the register files' typical-only timing where a path passes one, and
 are estimates there.
+
+On the release layouts
+----------------------
+
+``make handoff`` was run again on the release layouts (runs vault_pair_12 and xbar_17, built at
+commit 509a21b on eight threads, which the release sign-off rebuilds). The partition's views
+read back into the top gave the top's own figures exactly (``make handoff-check-partition``)::
+
+   FF     setup wns      173.3     173.3
+   FF     hold wns         9.4       9.4
+   pass: 2 corners within 0.05 ps
+
+The top's slow view did not read back within the 12 ps tolerance (``make handoff-check-view``):
+134 port checks differ by more, all on link data inputs (``link0_data``, ``link2_data``,
+``link3_data``), where the view reads setup up to 21.2 ps better and hold up to 15.6 ps worse
+than the routed top::
+
+   FAIL: link3_data[149] setup: layout 377.3 ps, view 356.1 ps, -21.2 ps apart
+   FAIL: link3_data[149] hold: layout 97.6 ps, view 113.2 ps, +15.6 ps apart
+   FAIL: 134 port checks differ by more than 12.0 ps or fail to match
+
+The cause is the one found on xbar_11, where the same inputs were 11.2 ps apart: the view takes
+each pin's wire as one capacitance, so the driver's delay into it differs from the routed
+wire's. On xbar_17 the gap is larger; the link inputs' wires of the two layouts were not
+compared. The tolerance was not changed. Until the views model the wire, the integration notes
+ask for 25 ps of setup margin on the link data inputs when the chip is timed with the top's
+view; the hold side is pessimistic. The check stays failing and is listed in ``signoff/pending`` (``handoff_view``).
