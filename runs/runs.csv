@@ -125,3 +125,4 @@ xbar_17,xbar,5_2_route,33.0,0.0,5.3,,0,72613
 xbar_17,xbar,5_3_eco,33.0,0.0,9.4,,0,72656
 xbar_17,xbar,6_final,33.0,0.0,9.4,,0,72656
 vault_pair_13,vault_pair,6_final,-158.7,-5251.2,8.0,,0,
+xbar_18,xbar,6_final,51.2,0.0,10.2,3285,25,72454

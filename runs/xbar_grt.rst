@@ -257,3 +257,27 @@ hold-buffer share (3.54%, 5,170 cells) and the SLVT share (26.09%). The flow gat
 
 The final setup margin at SS is +24.3 ps against the baseline's +39.4 ps, and the worst path is
 now a spine path into ``u_pair3``, which the routed repair leaves as it is once it meets.
+
+Two tops that differ only in the partition (runs xbar_17 and xbar_18)
+--------------------------------------------------------------------
+
+The top's scripts of the release (commit 509a21b, eight threads) were run twice, on the release
+partition (vault_pair_12, run xbar_17) and on the partition of run vault_pair_w3, which has
+another pad set, the older abstract with its merged pin band and its own timing views (run
+xbar_18). Nothing else differed. Figures of each flow's final report:
+
+=================================  ================  ================
+figure                             xbar_17           xbar_18
+=================================  ================  ================
+setup at SS / FF (func)            +33.0 / +173.3    +51.2 / +168.4
+hold at SS / FF (func)             +26.1 / +9.4      +26.3 / +10.2
+cells                              62,868            62,469
+hold cells, share of area          2.67%             2.87%
+first global route, over capacity  3,531 tracks      3,285 tracks
+router violations, final           0                 25
+=================================  ================  ================
+
+Both close functional setup at SS, and their cell counts lie within 400 of each other, where
+xbar_12 and xbar_11 had differed by 7,155 cells and xbar_13 had missed setup by 20.7 ps. The 25
+router violations of xbar_18 are the older abstract's pin band (record "vault_pair: pin
+band"). Neither xbar_18 nor its partition was signed off or timed flat.
