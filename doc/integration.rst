@@ -7,12 +7,12 @@ corner for the die's test and thermal-sensor controller. The link PHYs must stan
 west edge, the vault controllers along its south edge and the test controller in the notch. You
 supply every clock and reset from outside, and power from above over the whole block.
 
-Both levels pass sign-off in both modes (``func`` and ``shift``) at SS, TT and FF. The figures
-below are those of the latest whole sign-off (record "Both levels: whole sign-off from one make
-signoff", run of commit 96938d7), and they will be replaced by those of the release run. That
-run rebuilt the top's layout of run xbar_11, so figures that the sign-off does not report are
-taken from other records of xbar_11, each named where it is used. Flat timing of both levels
-together still misses shift-mode hold inside the partitions (see Known limits and open items).
+The release layouts (runs vault_pair_12 and xbar_17) are not signed off. In the release run
+(record "Release: both levels and every own check from one make signoff") the partition passes
+sign-off, and the top passes every check but routing, on which it has 896 end-of-line keep-out
+markers at the partitions' pin bands. Figures of sections below that name run xbar_11 come
+from the last signed-off layout (commit 96938d7) and were not measured again on xbar_17. See
+Known limits and open items.
 
 Pins
 ----
@@ -405,22 +405,23 @@ Known limits and open items
    * - item
      - figure
      - run or record
-   * - Shift-mode hold inside the partitions, timed flat. The three clock pins of each copy see
-       SCLK at different times, which the window above is to bound.
-     - -70.4 / -68.0 / -67.2 ps at SS / TT / FF
-     - run xbar_11, record "Flat timing across the hierarchy"
-   * - Trials on that miss. The partition of run vault_pair_9 passes flat at every corner, but
-       the top rebuilt on it misses functional setup, so none is taken.
-     - partition +21.8 / +13.6 / +7.8 ps, top setup -34.7 ps flat and -20.7 ps in the flow
-       at SS
-     - runs vault_pair_9 and xbar_13, record "Shift hold inside the partitions: trials"
-   * - Router markers at the partitions' pin band, one a partition. Sign-off's routing and DRC
-       checks pass on the same layout.
-     - 8
-     - run xbar_11, record "xbar: shift-mode hold"
+   * - Sign-off's routing check of the top: end-of-line keep-out markers on M5 between the
+       top's wires onto the partition pins and the partition abstract's shapes.
+     - 896, 112 a partition
+     - run xbar_17, record "Release: both levels and every own check from one make signoff"
+   * - Shift window at the partitions' clock pins exceeded at two pairs.
+     - 7.0 ps (core to vault, SS), 0.9 ps (vault to ring, TT)
+     - run xbar_17, record "Shift hold inside the partitions: the window between the levels"
+   * - Flat timing, shift-mode hold at FF on the output port ``vault3_flit[91]``, which sign-off
+       passes at +3.7 ps. Every partition endpoint passes flat.
+     - -9.0 ps
+     - release run
+   * - The top's timing view read back against the routed top, link data inputs.
+     - up to 21.2 ps optimistic in setup
+     - record "Hand-off views"
    * - First global route over its adjusted capacity. Every edge still has free tracks.
-     - 20,299 tracks on 18,171 gcell edges
-     - runs xbar_10 and xbar_11, record "xbar: routing closure and first whole sign-off"
+     - 3,531 tracks on 2,689 gcell edges
+     - run xbar_17, record "xbar: global route and the spine's congestion"
    * - The DRC deck runs on the windows that sign-off picks.
      - 287 of 1,431 windows
      - record "Both levels: whole sign-off from one make signoff"
@@ -435,10 +436,6 @@ Known limits and open items
    * - Recovery, removal and pulse width are not judged by flat timing.
      -
      - record "Flat timing across the hierarchy"
-   * - The shift window is not yet in a signed-off layout, and no run has timed the partitions'
-       pins against it.
-     -
-     -
 
 Hand-off views
 --------------

@@ -6,7 +6,7 @@ hand them to the vault controllers, with the source link written into each heade
 regenerated. It is built in ASAP7 at 1.41 GHz as two levels: the top `xbar` and the partition
 `vault_pair`, which is placed eight times along the south edge and holds two vault ports each.
 
-![Routed top level, run xbar_11](doc/img/xbar_route.png)
+![Routed top level, run xbar_17](doc/img/xbar_route.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and [doc/integration.rst](doc/integration.rst) says what
@@ -15,51 +15,65 @@ protocol model [doc/model.rst](doc/model.rst).
 
 ## Status
 
-Both levels are signed off: one `make signoff` on a clean checkout of commit 96938d7 built both
-levels from RTL and gave SIGNOFF PASS for the partition `vault_pair` and for the top `xbar`, in
-both modes (`func` and `shift`) at SS, TT and FF, with the lock compared (records "Both levels:
-whole sign-off from one make signoff" and "vault_pair: whole sign-off" in `runs/`). The RTL was
-frozen at commit 1bb592b; one change followed, with its reason (see the specification's RTL
-freeze section).
+The design is not signed off. The release run (record "Release: both levels and every own check
+from one make signoff") built both levels from RTL on a clean clone of commit 509a21b and ran
+`make signoff` at commit 98c0f14, which changes only `signoff/pending` and the records. It gave
+SIGNOFF PASS for the partition `vault_pair` and SIGNOFF FAIL for the top `xbar`, whose 28 other
+checks passed, slack and electrical in both modes at SS, TT and FF among them. Ten of the twelve
+own checks passed; the shift window and flat timing failed. What is open, each in `signoff/pending` with its figure:
 
-The top's layout is run xbar_11: the routed repair stage pads the shift-mode hold misses of
-xbar_10 with delay cells (record "xbar: shift-mode hold"). Open items, each in
-`signoff/pending` with its figure, none of them a sign-off check: flat timing misses shift hold
-inside the partitions by 70.4 ps, where the top's shift trees reach a partition's three clock
-pins at different times (record "Flat timing across the hierarchy"); trials that pad the
-partition's crossings for that skew closed the partition's side but their rebuilt top missed
-functional setup, so none is taken (record "Shift hold inside the partitions: trials"); the
-top's first global route exceeds its adjusted capacity; and the locked cell limits are
-twice the specification's plan. CI (`make ci`) passes all eleven steps on a fresh clone with an
-empty HOME, of 96938d7 (2,185 s) and of 4cd74be, which adds only records (1,942 s).
+- The top's routing check finds 896 end-of-line keep-out markers on M5, 112 at each partition
+  copy, between the top's wires onto the partition's pins and the partition's abstract, which is
+  now written from its routed shapes so that the router ends with no marker (8 on xbar_11). The
+  partition's keep-outs beside its pins do not cover sign-off's end-of-line reach. On xbar_11,
+  with the abstract's merged obstruction, the same check passed.
+- The shift-clock window between the levels, which closes shift hold inside the partitions
+  (-70.4 ps flat on xbar_11), is exceeded on the release top at two pairs, by 7.0 ps (core to vault
+  at SS) and 0.9 ps (vault to ring at TT): each new top layout moves the partition pins' spread by
+  up to 56 ps, and a window wide enough for that broke the partition's functional setup by
+  158.7 ps (record "Shift hold inside the partitions: the window between the levels").
+- Flat timing of the release layouts passes the functional mode and every shift-mode endpoint
+  inside the partitions (+0.9 ps at FF, worst), and misses shift hold at the top's output port
+  `vault3_flit[91]` by 9.0 ps at FF, a port that sign-off's own output check passes at +3.7 ps.
+  An earlier build of the same scripts (xbar_16) passed flat timing in both modes at every
+  corner.
+- The top's first global route exceeds its adjusted capacity by 3,531 tracks (20,299 before the
+  estimates and adjustments were derived, record "xbar: global route and the spine's
+  congestion"); detailed routing ends with no marker.
+- The top's timing view read back against the routed top differs by up to 21.2 ps on the link
+  data inputs (record "Hand-off views"); the partition's views read back exactly.
 
-Since then the partition keeps the tracks beside its pins free of its own wires and its abstract
-shows the pin band as routed, so the top routes with no router violation, where xbar_11 had 8
-(runs vault_pair_10 and xbar_15, record "vault_pair: pin band"). Those two layouts have not been
-through the whole sign-off. Sign-off's slack group on xbar_15 passes functional setup and hold
-and misses shift-mode hold by 15.5 ps at SS, worst on held input ports, and its electrical
-group fails on slew at 6 pins and one unbuffered scan input, all listed in `signoff/pending`. The partition passes sign-off's slack and electrical groups. The table below therefore
-still gives the signed-off layouts' figures, with the router violations of both.
+Closed since the last signed-off release (commit 96938d7): the locked limits of size and
+outline, with the die held at its RTL-freeze outline; the router markers at the pin band; the
+test controller's shift timing on the falling edge, which took the top's shift pads from 784 to
+272 cells; the global-route estimate, which no longer repairs against a false -100 ps; scan
+inputs buffered and repeated; and `make signoff` running every own check. CI (`make ci`) passes
+all eleven steps on a fresh clone of 98c0f14 with an empty HOME, in 1,389 s.
+
+Cells are planned from each level's first synthesis at W = 2, the top of its range: about 16,100
+a partition (16,082) and 42,500 at the top (42,450), about 171,000 in all against the first
+estimate of 272,000, with nothing padded or cut to approach it. The locked limits are twice
+those counts.
 
 | target (specification) | vault_pair | xbar | run |
 |---|---|---|---|
-| setup, func, SS / TT / FF | +6.1 / +47.6 / +73.0 ps | +43.0 / +145.0 / +200.6 ps; flat +31.4 / +142.2 / +175.9 ps | sign-off; xbar_11, flat timing |
-| hold, func, SS / TT / FF | +17.8 / +11.2 / +7.8 ps | +24.3 / +16.5 / +11.4 ps; flat +17.8 / +11.2 / +7.8 ps | sign-off; flat timing |
-| hold, shift, SS / TT / FF | +16.8 / +11.0 / +6.5 ps | +22.4 / +16.5 / +8.4 ps; **flat -70.4 / -68.0 / -67.2 ps** (open, inside the partitions) | sign-off; flat timing |
-| setup, shift | over +2,265 ps | over +3,959 ps; flat over +3,950 ps | sign-off; flat timing |
-| hold buffers under 7% of cell area | 3.96% | 2.89% | flow checks, xbar_11 |
-| SLVT at most 35% of cells | 30.36% | 30.00% | flow checks, xbar_11 |
-| CCLK skew 120 ps, insertion 650 ps (top: partitions counted from their views) | 10.0 ps, 164.4 ps (SS) | 72.4 ps, 480.0 ps (SS); flat 68.3 ps, 478.5 ps | clock checks, flat timing |
-| LCLK, VCLK skew 60 ps, insertion 380 ps | VCLK 46.3 ps, 167.6 ps (SS) | LCLK 19.4 ps, 273.1 ps; VCLK 51.9 ps, 237.9 ps (SS) | clock checks, xbar_11 |
-| static IR drop (1% partition, 2% top) | 0.58% | 1.25% VDD, 1.47% VSS | sign-off |
-| starting utilization 63% / 56% | 63.0% | 55.9% | floorplan checks |
-| cells (plan 30,000 a partition, 32,000 top) | 16,082 | 42,474 | synthesis |
+| setup, func, SS / TT / FF | +4.3 / +46.4 / +71.6 ps | +47.6 / +151.5 / +183.2 ps | release sign-off |
+| hold, func, SS / TT / FF | +22.7 / +13.8 / +7.9 ps | +25.4 / +16.7 / +8.5 ps | release sign-off |
+| hold, shift, SS / TT / FF | +13.2 / +3.3 / +3.6 ps | +26.5 / +17.4 / +3.6 ps | release sign-off |
+| flat timing, both levels | func pass; shift hold at partition endpoints +22.7 / +13.8 / +0.9 ps | func pass; **shift hold -9.0 ps at FF** on the output port `vault3_flit[91]` (sign-off reads it +3.7 ps) | release run, own check |
+| shift window at the partitions' pins | | **core to vault 137.0 ps against 130 (SS)**, vault to ring 135.9 against 135 (TT) | release run, own check |
+| hold buffers under 7% of cell area | 4.64% | 2.67% | release run |
+| SLVT at most 35% of cells | 29.13% | 25.43% | release run |
+| CCLK skew 120 ps, insertion 650 ps | 10.4 ps, 167.9 ps (SS) | 68.8 ps, 430.2 ps (SS, partitions from their views) | clock checks, xbar_17 |
+| LCLK, VCLK skew 60 ps, insertion 380 ps | VCLK 47.2 ps, 165.6 ps (SS) | VCLK 52.8 ps, 236.4 ps (SS) | clock checks, xbar_17 |
+| static IR drop (1% partition, 2% top) | 0.58% VDD, 0.54% VSS | 1.28% VDD, 1.49% VSS | release sign-off |
+| outline at RTL freeze (7,300 / 137,300 um2) | 7,276.9 um2 | 137,183 um2 | release sign-off |
+| cells (limit 32,200 / 85,000) | 16,082 | 42,450 | synthesis |
+| power at TT, workload run | 26.2 mW | 400.9 mW | release sign-off |
 | link rate, one beat per link clock | 100% | 100% | bench, workload |
-| coverage 90% of lines and branches; mutants 85% / 70% | 100% / 99.27%; 90% / 90% | passes; mutants pass | sign-off |
-| DRC, LVS | pass, pass | pass (deck on 287 of 1,431 windows), pass | sign-off |
-| router violations | 0 | 0 on xbar_15; 8 on xbar_11, at the partitions' pin band | flow gate |
-
-Flat timing across both levels is recorded in "Flat timing across the hierarchy", and the trials on its shift-mode miss in "Shift hold inside the partitions: trials" (both in `runs/`).
+| DRC, LVS | pass, pass | pass, pass | release sign-off |
+| routing | pass | **896 end-of-line keep-out markers on M5** | release sign-off |
+| router violations | 0 | 0 | flow gate, xbar_17 |
 
 ## Building
 
