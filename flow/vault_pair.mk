@@ -145,7 +145,7 @@ $(VAULT_PAIR_BUILD)/6_final.gds: $(VAULT_PAIR_BUILD)/6_final.def $(VAULT_PAIR_BU
 
 # Routed abstract: the LEF, and a timing view of each corner in a session of its own
 $(VAULT_PAIR_KEYS)/abstract.key: $(VAULT_PAIR_BUILD)/6_final.def $(VAULT_PAIR_LIB_TCL) \
-		flow/vault_pair/setup.tcl flow/vault_pair/abstract.tcl FORCE
+		flow/vault_pair/setup.tcl flow/vault_pair/abstract.tcl flow/lib/abstract.tcl FORCE
 	$(vault_pair_key)
 
 $(VAULT_PAIR_BUILD)/vault_pair.lef: $(VAULT_PAIR_KEYS)/abstract.key

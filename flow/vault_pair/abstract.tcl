@@ -2,6 +2,7 @@
 
 source flow/lib/setup.tcl
 source flow/vault_pair/setup.tcl
+source flow/lib/abstract.tcl
 flow_open $block_dir/6_final.odb
 
 # Block every layer up to the top one over the core, so that the top routes only above the
@@ -16,3 +17,4 @@ foreach layer {M1 M2 M3 M4 M5 M6} {
 # Write the band's shapes as they are routed. The default growth merges them into one shape over
 # the pins, and the top's wires onto the pins then break its spacing.
 write_abstract_lef -bloat_factor 0 $block_dir/vault_pair.lef
+puts "abstract: [abstract_merge_pin_wires $block_dir/vault_pair.lef] obstruction rectangles on pins moved into the pins"
