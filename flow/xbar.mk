@@ -110,15 +110,18 @@ $(XBAR_BUILD)/5_2_route.odb: $(XBAR_KEYS)/route.key
 # Shift-mode hold of the routed layout, one corner a session, for the routed repair's delay cells
 XBAR_SHIFT_CORNERS := SS TT FF
 XBAR_SHIFT_TABLES := $(foreach corner,$(XBAR_SHIFT_CORNERS),$(XBAR_BUILD)/reports/shift_hold_$(corner).tsv)
-$(XBAR_KEYS)/shift_hold.key: $(XBAR_BUILD)/5_2_route.odb $(XBAR_LAYOUT_INPUTS) flow/xbar/shift_hold.tcl FORCE
+XBAR_WINDOW_TABLES := $(foreach corner,$(XBAR_SHIFT_CORNERS),$(XBAR_BUILD)/reports/shift_window_$(corner).tsv)
+$(XBAR_KEYS)/shift_hold.key: $(XBAR_BUILD)/5_2_route.odb $(XBAR_LAYOUT_INPUTS) flow/xbar/shift_hold.tcl \
+		flow/lib/clock.tcl flow/lib/shift_window.tcl constraints/vault_pair_shift_window.tcl FORCE
 	$(xbar_key)
 
-$(XBAR_BUILD)/reports/shift_hold_%.tsv: $(XBAR_KEYS)/shift_hold.key
+# The same session writes the partition pins' window table
+$(XBAR_BUILD)/reports/shift_hold_%.tsv $(XBAR_BUILD)/reports/shift_window_%.tsv: $(XBAR_KEYS)/shift_hold.key
 	$(call xbar_run,shift_hold_$*,FLOW_CORNER=$* $(LAYOUT) flow/xbar/shift_hold.tcl)
 
 # Repair on extracted wires, routing what it changes
-$(XBAR_KEYS)/eco.key: $(XBAR_BUILD)/5_2_route.odb $(XBAR_SHIFT_TABLES) $(XBAR_LAYOUT_INPUTS) flow/lib/clock.tcl \
-		flow/lib/shift_pad.tcl flow/xbar/eco.tcl FORCE
+$(XBAR_KEYS)/eco.key: $(XBAR_BUILD)/5_2_route.odb $(XBAR_SHIFT_TABLES) $(XBAR_WINDOW_TABLES) $(XBAR_LAYOUT_INPUTS) \
+		flow/lib/clock.tcl flow/lib/shift_pad.tcl flow/xbar/window_pad.tcl flow/xbar/eco.tcl FORCE
 	$(xbar_key)
 
 $(XBAR_BUILD)/5_3_eco.odb: $(XBAR_KEYS)/eco.key
@@ -181,7 +184,7 @@ XBAR_SHIFT_FINAL := $(foreach corner,$(XBAR_SHIFT_CORNERS),$(XBAR_BUILD)/reports
 xbar-shift-check: $(XBAR_SHIFT_FINAL)
 	scripts/shift_hold_check.sh $^
 
-$(XBAR_BUILD)/reports/shift_hold_final_%.tsv: $(XBAR_BUILD)/6_final.def flow/xbar/shift_hold.tcl
+$(XBAR_BUILD)/reports/shift_hold_final_%.tsv: $(XBAR_BUILD)/6_final.def flow/xbar/shift_hold.tcl flow/lib/shift_window.tcl
 	$(call xbar_run,shift_hold_final_$*,FLOW_CORNER=$* FLOW_DATABASE=$(XBAR_BUILD)/6_final.odb \
 		SHIFT_HOLD_TABLE=$@ $(LAYOUT) flow/xbar/shift_hold.tcl)
 	@tail -n 1 $(XBAR_LOGS)/shift_hold_final_$*.log

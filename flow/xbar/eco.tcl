@@ -21,6 +21,13 @@ xbar_open $block_dir/5_2_route.odb {SS FF}
 source flow/lib/shift_pad.tcl
 shift_pad [flow_env SHIFT_HOLD_TARGET 12] [lmap corner {SS TT FF} { file join $report_dir shift_hold_$corner.tsv }]
 
+# Delay each partition copy's early shift-clock pin until its pairs keep 5 ps inside the window
+# Each top layout moves the spread of a copy's three pins by up to 56 ps (records of runs xbar_16
+# and xbar_17), and run xbar_17 missed the window by 7.0 ps at one copy's core and vault pins.
+source flow/xbar/window_pad.tcl
+window_pad [flow_env SHIFT_WINDOW_TARGET 5] [lmap corner {SS TT FF} { file join $report_dir shift_window_$corner.tsv }] \
+    BUFx4_ASAP7_75t_R
+
 # Time on extracted wires and repair, then route and extract again. The hold margin covers the
 # few picoseconds by which the sign-off extraction reads hold worse than this one.
 set rules $kit_dir/rcx_patterns.rules

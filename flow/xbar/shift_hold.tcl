@@ -44,3 +44,25 @@ if {[llength $rows]} {
 close $file
 set worst [expr {[llength $rows] ? [lindex [lsort -real [lmap row $rows { lindex [split $row \t] 2 }]] 0] : "none"}]
 puts "shift_hold $corner: [llength $rows] endpoints under $bound ps, worst $worst ps"
+
+# The partitions' shift-clock pins against their window, in the same session: one line an
+# ordered pair of a copy's pins, with the spread, the window and the margin left (ps)
+source flow/lib/clock.tcl
+source flow/lib/shift_window.tcl
+source constraints/vault_pair_shift_window.tcl
+set window_table [flow_env SHIFT_WINDOW_TABLE [string map {shift_hold shift_window} $table]]
+if {$window_table eq $table} {
+    error "shift_hold: the window table would overwrite $table"
+}
+set rows [shift_window_spreads $corner [dict get $shift_window $corner]]
+set file [open $window_table w]
+puts $file "# shift-clock window at the partitions' pins at $corner, from $database; written by flow/xbar/shift_hold.tcl"
+puts $file [join [list copy launch capture spread_ps window_ps margin_ps] \t]
+foreach row $rows {
+    lassign $row copy launch capture spread allowed
+    puts $file [join [list $copy $launch $capture [format %.1f $spread] [format %.1f $allowed] \
+        [format %.1f [expr {$allowed - $spread}]]] \t]
+}
+close $file
+set least [lindex [lsort -real -index 0 [lmap row $rows { list [expr {[lindex $row 4] - [lindex $row 3]}] {*}$row }]] 0]
+puts [format "shift_window %s: least margin %.1f ps, %s %s to %s" $corner {*}[lrange $least 0 3]]
