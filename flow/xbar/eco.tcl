@@ -28,9 +28,79 @@ source flow/xbar/window_pad.tcl
 window_pad [flow_env SHIFT_WINDOW_TARGET 5] [lmap corner {SS TT FF} { file join $report_dir shift_window_$corner.tsv }] \
     BUFx4_ASAP7_75t_R
 
+# Repair the slew of the test pins' nets
+# scan_en, test_mode and the scan inputs are held by case analysis in both modes, so no timed
+# repair sees the nets that they drive, but sign-off's electrical check measures their slew: on
+# run xbar_19 nine pins on two scan_en nets stood up to 5.8 ps over the 320 ps limit at SS, which
+# this timer reads at up to 361.9 ps with the pins free. The repair runs with those pins free on
+# their nets alone, through buffers and inverters, every other net held: free, it would repair
+# the whole routed top on estimates (a trial resized 2,993 cells and added 3,550 buffers). The
+# routed repair below routes what it changed.
+set rules $kit_dir/rcx_patterns.rules
+flow_extract $rules
+set block [ord::get_db_block]
+set free [dict create]
+set front [lmap port {scan_en test_mode} { [$block findBTerm $port] getNet }]
+foreach term [$block getBTerms] {
+    if {[string match {scan_in\[*} [$term getName]]} {
+        lappend front [$term getNet]
+    }
+}
+while {[llength $front]} {
+    set next {}
+    foreach net $front {
+        if {$net eq "NULL" || [dict exists $free [$net getName]]} continue
+        dict set free [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} continue
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend next [$output getNet]
+                }
+            }
+        }
+    }
+    set front $next
+}
+set held_nets {}
+foreach net [$block getNets] {
+    if {![dict exists $free [$net getName]] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set test_pins [get_ports {scan_en test_mode scan_in[*]}]
+unset_case_analysis $test_pins
+repair_design
+set_case_analysis 0 $test_pins
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+# Legalize the new and resized cells alone, with every other cell held where it is routed
+set held {}
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        incr changed
+        continue
+    }
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+puts "eco: [dict size $free] nets behind the test pins, $changed cells new or resized on them for slew"
+
 # Time on extracted wires and repair, then route and extract again. The hold margin covers the
 # few picoseconds by which the sign-off extraction reads hold worse than this one.
-set rules $kit_dir/rcx_patterns.rules
 flow_extract $rules
 unset_dont_use [get_lib_cells HB*]
 # Repair only what the limits and the timing ask for
