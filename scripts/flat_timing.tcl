@@ -106,8 +106,34 @@ if {$loaded} {
 puts "flat timing: parasitics read, every loaded net annotated"
 
 # Read the top's constraints of the mode, with the tree built
+# The specification times each top port from the mean clock arrival at the top's own registers,
+# and the partitions' registers do not count toward it. The constraints name the register nearest
+# that mean through sign-off's helper, which takes every register clock pin of the session. A
+# session of the top alone sees no partition register (its views are no registers) and no
+# register file (the helper leaves block macros out where a layout is loaded); flat, both are
+# there, and the helper took a register file's clock pin (xbar_17) or a lockup latch's (xbar_20)
+# as the ports' reference, 60 ps after the top's own mean at FF. While the constraints are read,
+# the helper's register list leaves out the partitions' registers and the register files.
+set ::flat_reference_filter 1
+rename ::sta::all_registers ::sta::all_registers_flat
+proc ::sta::all_registers {args} {
+    set found [::sta::all_registers_flat {*}$args]
+    if {!$::flat_reference_filter || "-clock_pins" ni $args} {
+        return $found
+    }
+    set kept {}
+    foreach pin $found {
+        if {[string match {u_pair[0-9]/*} [sta::get_full_name $pin]]} continue
+        if {[string match fakeregfile* [[[$pin instance] cell] name]]} continue
+        lappend kept $pin
+    }
+    return $kept
+}
 set ::clock_tree_built 1
 source $sdc
+rename ::sta::all_registers {}
+rename ::sta::all_registers_flat ::sta::all_registers
+set ::flat_reference_filter 0
 
 # Bound the partitions' crossings
 # The top's constraints see each partition as a box. Flat, each copy's crossings between the core,
