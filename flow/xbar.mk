@@ -101,7 +101,7 @@ $(XBAR_BUILD)/5_1_grt.odb: $(XBAR_KEYS)/grt.key
 
 # Detailed route and antennas
 $(XBAR_KEYS)/route.key: $(XBAR_BUILD)/5_1_grt.odb $(XBAR_LAYOUT_INPUTS) flow/lib/clock.tcl flow/lib/tree.tcl flow/lib/slew.tcl \
-		flow/xbar/route.tcl FORCE
+		flow/lib/scan.tcl flow/xbar/scan_fix.tcl flow/xbar/route.tcl FORCE
 	$(xbar_key)
 
 $(XBAR_BUILD)/5_2_route.odb: $(XBAR_KEYS)/route.key

@@ -6,6 +6,17 @@ source flow/lib/report.tcl
 set ::clock_tree_built 1
 xbar_open $block_dir/5_1_grt.odb {SS FF}
 
+# Keep synchronizers' first stages off the lockup latches, and route the changed nets globally
+source flow/lib/scan.tcl
+source flow/xbar/scan_fix.tcl
+set swaps [scan_fix_find]
+if {[llength $swaps]} {
+    global_route -start_incremental
+    scan_fix_swap $swaps
+    global_route -end_incremental
+}
+puts "route: [llength $swaps] synchronizer first stages moved off lockup latches"
+
 # Route on the tracks
 detailed_route -output_drc $report_dir/5_2_route_drc.rpt -droute_time_limit 3600 -verbose 1
 
