@@ -77,3 +77,97 @@ proc scan_fix_swap {swaps} {
         puts "scan_fix: [$stage getName] now ahead of [$before getName] and [$latch getName]"
     }
 }
+
+# Chain ends near the mean clock arrival
+#
+# In the functional mode the eight scan_out ports are timed from CCLK, and sign-off holds the
+# register behind each port within 5% of the period (35.45 ps) of the clock's mean arrival. The
+# stitch picks each chain's last flop by place, and on run xbar_20 the end of chain 3 took CCLK
+# 40.0 ps after the mean. With the tree built, each chain whose last flop lies more than a bound
+# from the mean takes as its last flop the nearest flop of its last run that lies within a
+# tighter bound, moved there by the same three-pin swap.
+
+# Return the port register of a scan output and the load pin through which it reaches the port
+proc scan_fix_port_register {port} {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    set pin ""
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set driver [scan_driver $net]
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        if {[$inst findITerm SI] ne "NULL"} {
+            return [list $inst $pin]
+        }
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} break
+        set pin [$inst findITerm A]
+        set net [$pin getNet]
+    }
+    error "scan_fix: no register behind $port"
+}
+
+# Return a flop's clock arrival (ps, midway between early and late) less the mean
+proc scan_fix_offset {inst clock corner mean} {
+    set name [string map {\\[ [ \\] ]} [$inst getName]]
+    return [expr {[tree_arrival $name/CLK $clock $corner] - $mean}]
+}
+
+# Find the swaps that bring each chain's end within bound (ps) of the mean, choosing among the
+# last run's flops within target (ps); return one list each: end, chosen flop, the flop after
+# it, the port-side pin
+proc scan_fix_find_ends {ports clock corner bound target} {
+    set mean [register_mean $clock $corner]
+    set swaps {}
+    foreach port $ports {
+        lassign [scan_fix_port_register $port] last pin
+        if {$pin eq ""} {
+            error "scan_fix: $port is driven by its register directly"
+        }
+        set offset [scan_fix_offset $last $clock $corner $mean]
+        if {abs($offset) <= $bound} continue
+        set root [scan_clock_root [$last findITerm CLK]]
+        lassign [$last getLocation] x0 y0
+        set best ""
+        set after $last
+        set flop [scan_fix_source [$last findITerm SI]]
+        for {set count 0} {$count < 400 && $flop ne ""} {incr count} {
+            if {[scan_clock_root [$flop findITerm CLK]] ne $root} break
+            if {![scan_is_first_stage $flop]
+                    && abs([scan_fix_offset $flop $clock $corner $mean]) <= $target} {
+                lassign [$flop getLocation] x y
+                set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance $flop $after]
+                }
+            }
+            set after $flop
+            set flop [scan_fix_source [$flop findITerm SI]]
+        }
+        if {$best eq ""} {
+            error [format "scan_fix: no flop of the last run of %s within %.1f ps of the mean" $port $target]
+        }
+        lassign $best - flop after
+        puts [format "scan_fix: %s ends on %s at %+.1f ps from the mean; %s at %+.1f ps takes its place" \
+            $port [$last getName] $offset [$flop getName] [scan_fix_offset $flop $clock $corner $mean]]
+        lappend swaps [list $last $flop $after $pin]
+    }
+    return $swaps
+}
+
+# Move each chosen flop to its chain's end: the flop after it takes its scan input, it takes the
+# end's output, and the port side takes its output
+proc scan_fix_swap_ends {swaps} {
+    foreach swap $swaps {
+        lassign $swap last flop after pin
+        set flop_si [$flop findITerm SI]
+        set after_si [$after findITerm SI]
+        set net_a [$flop_si getNet]
+        set net_b [$after_si getNet]
+        set net_c [$pin getNet]
+        $flop_si disconnect
+        $after_si disconnect
+        $pin disconnect
+        $after_si connect $net_a
+        $flop_si connect $net_c
+        $pin connect $net_b
+    }
+}
