@@ -126,3 +126,19 @@ xbar_17,xbar,5_3_eco,33.0,0.0,9.4,,0,72656
 xbar_17,xbar,6_final,33.0,0.0,9.4,,0,72656
 vault_pair_13,vault_pair,6_final,-158.7,-5251.2,8.0,,0,
 xbar_18,xbar,6_final,51.2,0.0,10.2,3285,25,72454
+xbar_19,xbar,4_cts,11.4,0.0,5.1,,,71859
+xbar_19,xbar,5_1_grt,-62.2,-354.9,0.5,3614,,72829
+xbar_19,xbar,5_2_route,-59.4,-322.8,2.7,,193,72829
+xbar_19,xbar,5_3_eco,10.1,0.0,6.0,,0,72852
+xbar_19,xbar,6_final,10.1,0.0,6.0,,0,72852
+xbar_20,xbar,5_3_eco,9.7,0.0,6.0,,0,72859
+xbar_20,xbar,6_final,9.7,0.0,6.0,,0,72859
+xbar_21,xbar,4_cts,-0.4,-0.4,5.1,,,72010
+xbar_21,xbar,5_1_grt,-94.0,-4194.9,6.2,,,73327
+xbar_21,xbar,5_2_route,-157.7,-7988.4,4.8,,,73327
+xbar_22,xbar,5_2_route,-70.4,-1627.4,2.7,,0,72829
+xbar_22,xbar,5_3_eco,15.3,0.0,7.8,,0,72892
+xbar_22,xbar,6_final,15.3,0.0,7.8,,0,72892
+xbar_23,xbar,5_2_route,-61.6,-188.5,2.7,,207,72829
+xbar_23,xbar,5_3_eco,6.8,0.0,6.0,,0,72857
+xbar_23,xbar,6_final,6.8,0.0,6.0,,0,72857
