@@ -7,11 +7,13 @@ corner for the die's test and thermal-sensor controller. The link PHYs must stan
 west edge, the vault controllers along its south edge and the test controller in the notch. You
 supply every clock and reset from outside, and power from above over the whole block.
 
-The release layouts (runs vault_pair_12 and xbar_17) are not signed off. In the release run
-(record "Release: both levels and every own check from one make signoff") the partition passes
-sign-off, and the top passes every check but routing, on which it has 896 end-of-line keep-out
-markers at the partitions' pin bands. Figures of sections below that name run xbar_11 come
-from the last signed-off layout (commit 96938d7) and were not measured again on xbar_17. See
+Release 1.0 (commit 6ead7de, layouts of runs vault_pair_12 and xbar_20) is not signed off. In
+its release run (record "Release 1.0") the partition passes sign-off, and the top passes every
+check but two items: a synchronizer's first stage that feeds a scan lockup latch and one
+``scan_out`` register whose clock arrives 40.0 ps from the mean against 35.45 ps allowed. Both
+are mended in the top that the current commit builds (run xbar_23), which misses setup and
+shift-mode hold by under a picosecond at one endpoint each instead. Figures of sections below that name run xbar_11 come from the
+last signed-off layout (commit 96938d7) and were not measured again on the release layouts. See
 Known limits and open items.
 
 Pins
@@ -73,8 +75,9 @@ Clocks
 ------
 
 Every clock is asynchronous to every other. Each pin drives its own tree from a clock mux that
-selects ``sclk`` in test mode. The figures below are from flat timing of run xbar_11 with the
-partitions' netlists and parasitics (record "Flat timing across the hierarchy"). Latency is
+selects ``sclk`` in test mode. The figures below are from flat timing of the release layouts
+(runs vault_pair_12 and xbar_20, record "Release 1.0") with the partitions' netlists and
+parasitics. Latency is
 taken from the clock pin to every register clock pin of both levels, midway between early and
 late, with clock gates and SRAMs left out. Insertion is the latest of these.
 
@@ -93,39 +96,39 @@ late, with clock gates and SRAMs left out. Insertion is the latest of these.
      - ``cclk``
      - north
      - 709 ps
-     - 68.3 (42.9) ps
-     - 478.5 (309.3) ps
+     - 75.1 (48.8) ps
+     - 455.3 (294.9) ps
      - 120 ps, 650 ps
    * - LCLK0 to LCLK3
      - ``lclk0`` to ``lclk3``
      - west
      - 1066 ps
-     - 19.4 ps
-     - 277.3 ps
+     - 16.4 (19.6) ps
+     - 274.8 (185.6) ps
      - 60 ps, 380 ps
    * - VCLK0 to VCLK7
      - ``vclk0`` to ``vclk7``
      - south
      - 800 ps
-     - 46.6 (37.4) ps
-     - 233.3 (151.1) ps
+     - 47.3 (37.4) ps
+     - 234.0 (150.5) ps
      - 60 ps, 380 ps
    * - RCLK
      - ``rclk``
      - north
      - 10 ns
-     - 28.4 ps
-     - 317.3 ps
+     - 36.4 (26.2) ps
+     - 393.6 (259.8) ps
      - none
    * - SCLK
      - ``sclk``
      - notch
      - 10 ns
-     - 110.3 (98.5) ps
-     - 743.6 (434.6) ps
+     - 143.6 (117.4) ps
+     - 755.3 (440.4) ps
      - none
 
-The link and ring clocks were read at SS only in that run. Every port budget counts from the
+Every port budget counts from the
 mean arrival of its clock at the block's registers behind the port, not from the pin, so you must
 bring the PHY's or the controller's clock to that arrival within your own margin. The functional
 clocks' mean arrivals at the top's registers are not recorded, and the insertion figures above
@@ -341,8 +344,13 @@ are in :ref:`interface`.
 The LEF closes M1 to M6 over the core. In the 0.54 um band between the core and each pin edge it
 shows the partition's wires as routed, not merged into one shape. The partition keeps its own
 wires off the M3 and M5 tracks on either side of every pin, over the pin's length and two track
-pitches more, so your wire can come down onto any pin from outside the block. If you replace the
-abstract, keep the band's shapes exact, since a merged obstruction covers the pins.
+pitches more, so your wire can come down onto any pin from outside the block. Each pin's shapes
+include the partition's own wire on the pin's layer from the pin to its first via (up to the
+core's edge, 0.54 um in), so a pin in the LEF can reach further in than the 0.084 um drawn at
+the edge; that metal is the pin's net, and your wire may end anywhere on it. If you replace the
+abstract, keep the band's shapes exact, since a merged obstruction covers the pins, and keep
+each pin's own wire in the pin, since as an obstruction it breaks M5's end-of-line keep-out at
+the end of your wire (896 markers on run xbar_17).
 
 Power
 -----
@@ -405,23 +413,26 @@ Known limits and open items
    * - item
      - figure
      - run or record
-   * - Sign-off's routing check of the top: end-of-line keep-out markers on M5 between the
-       top's wires onto the partition pins and the partition abstract's shapes.
-     - 896, 112 a partition
-     - run xbar_17, record "Release: both levels and every own check from one make signoff"
-   * - Shift window at the partitions' clock pins exceeded at two pairs.
-     - 7.0 ps (core to vault, SS), 0.9 ps (vault to ring, TT)
-     - run xbar_17, record "Shift hold inside the partitions: the window between the levels"
-   * - Flat timing, shift-mode hold at FF on the output port ``vault3_flit[91]``, which sign-off
-       passes at +3.7 ps. Every partition endpoint passes flat.
-     - -9.0 ps
-     - release run
-   * - The top's timing view read back against the routed top, link data inputs.
-     - up to 21.2 ps optimistic in setup
-     - record "Hand-off views"
+   * - Sign-off's crossing check of the release top: the first stage of
+       ``u_link3.u_receive.u_freed_sync`` feeds scan lockup latch ``scan_lockup_7_21``.
+       Mended on runs xbar_22 and xbar_23, whose crossing checks pass.
+     - 1 item
+     - run xbar_20, record "Release 1.0"
+   * - Sign-off's clock check of the release top: the register behind one ``scan_out`` port
+       takes CCLK 40.0 ps after the mean arrival, against 5% of the period. On run xbar_23 the
+       flow's timer puts all eight within 14.5 ps, and sign-off's clock check passes.
+     - 40.0 ps against 35.45 ps
+     - run xbar_20, record "Release 1.0"
+   * - Sign-off's slack check of the current top (run xbar_23): functional setup at SS on one
+       spine input of ``u_pair7``, and shift-mode hold at FF on one synchronizer input of link 0.
+     - -0.5 ps, -0.2 ps
+     - run xbar_23, record "Release 1.0"
+   * - The top's timing view read back against the routed top: one link data input's setup.
+     - 12.1 ps apart, the view pessimistic
+     - run xbar_20, record "Release 1.0"
    * - First global route over its adjusted capacity. Every edge still has free tracks.
-     - 3,531 tracks on 2,689 gcell edges
-     - run xbar_17, record "xbar: global route and the spine's congestion"
+     - 3,614 tracks on 2,791 gcell edges
+     - runs xbar_19 and xbar_20, record "xbar: global route and the spine's congestion"
    * - The DRC deck runs on the windows that sign-off picks.
      - 287 of 1,431 windows
      - record "Both levels: whole sign-off from one make signoff"
@@ -505,9 +516,10 @@ limits of the views:
   ports at SS.
 * An input pin's view holds the whole wire to its first buffer as one capacitance, so your
   driver's delay into it differs from its delay into the routed wire. On the link pins of the
-  release layout (run xbar_17) setup reads up to 21.2 ps better and hold up to 15.6 ps worse
-  than in the top's own timing at SS (11 ps and 9 ps the other way on xbar_11). Keep 25 ps of
-  setup margin on the ``link<L>_data`` inputs when you time the chip with the top's view.
+  release layout (run xbar_20) setup reads up to 12.1 ps worse and hold up to 10.3 ps better
+  than in the top's own timing at SS (21.2 ps better and 15.6 ps worse on xbar_17). Keep 25 ps of
+  setup and 15 ps of hold margin on the ``link<L>_data`` inputs when you time the chip with the
+  top's view.
 * In the shift mode the partition's window at its three clock pins is left out of its views,
   which carry one clock on the three pins.
 * The reset pins (``crst_n``, ``rrst_n``, ``lrst<L>_n``, ``vrst<P>_n``) are bounded with
