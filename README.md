@@ -6,7 +6,7 @@ hand them to the vault controllers, with the source link written into each heade
 regenerated. It is built in ASAP7 at 1.41 GHz as two levels: the top `xbar` and the partition
 `vault_pair`, which is placed eight times along the south edge and holds two vault ports each.
 
-![Routed top level, run xbar_17](doc/img/xbar_route.png)
+![Routed top level, run xbar_20](doc/img/xbar_route.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and [doc/integration.rst](doc/integration.rst) says what
@@ -15,65 +15,74 @@ protocol model [doc/model.rst](doc/model.rst).
 
 ## Status
 
-The design is not signed off. The release run (record "Release: both levels and every own check
-from one make signoff") built both levels from RTL on a clean clone of commit 509a21b and ran
-`make signoff` at commit 98c0f14, which changes only `signoff/pending` and the records. It gave
-SIGNOFF PASS for the partition `vault_pair` and SIGNOFF FAIL for the top `xbar`, whose 28 other
-checks passed, slack and electrical in both modes at SS, TT and FF among them. Ten of the twelve
-own checks passed; the shift window and flat timing failed. What is open, each in `signoff/pending` with its figure:
+**Release 1.0 is commit 6ead7de, and the design is not signed off.** Its release run (record
+"Release 1.0", run on 2026-12-25) built both levels from RTL on a clean clone with an empty
+build folder (runs vault_pair_12, same layout, and xbar_20), ran `make signoff`, then `make
+handoff` and the views' read-back checks:
 
-- The top's routing check finds 896 end-of-line keep-out markers on M5, 112 at each partition
-  copy, between the top's wires onto the partition's pins and the partition's abstract, which is
-  now written from its routed shapes so that the router ends with no marker (8 on xbar_11). The
-  partition's keep-outs beside its pins do not cover sign-off's end-of-line reach. On xbar_11,
-  with the abstract's merged obstruction, the same check passed.
-- The shift-clock window between the levels, which closes shift hold inside the partitions
-  (-70.4 ps flat on xbar_11), is exceeded on the release top at two pairs, by 7.0 ps (core to vault
-  at SS) and 0.9 ps (vault to ring at TT): each new top layout moves the partition pins' spread by
-  up to 56 ps, and a window wide enough for that broke the partition's functional setup by
-  158.7 ps (record "Shift hold inside the partitions: the window between the levels").
-- Flat timing of the release layouts passes the functional mode and every shift-mode endpoint
-  inside the partitions (+0.9 ps at FF, worst), and misses shift hold at the top's output port
-  `vault3_flit[91]` by 9.0 ps at FF, a port that sign-off's own output check passes at +3.7 ps.
-  An earlier build of the same scripts (xbar_16) passed flat timing in both modes at every
-  corner.
-- The top's first global route exceeds its adjusted capacity by 3,531 tracks (20,299 before the
-  estimates and adjustments were derived, record "xbar: global route and the spine's
-  congestion"); detailed routing ends with no marker.
-- The top's timing view read back against the routed top differs by up to 21.2 ps on the link
-  data inputs (record "Hand-off views"); the partition's views read back exactly.
+- `vault_pair`: SIGNOFF PASS, 28 checks.
+- `xbar`: SIGNOFF FAIL on two items; its 28 other checks pass, routing, slack and electrical in
+  both modes at SS, TT and FF among them.
+  - crossings: a synchronizer's first stage (`u_link3.u_receive.u_freed_sync.stage1[0]`) feeds a
+    scan lockup latch, where a chain's run of one clock domain ended in two first stages.
+  - clocks: the register behind `scan_out[3]` takes CCLK 40.0 ps after its mean arrival,
+    against 35.45 ps allowed (5% of the period).
+- All twelve own checks pass, among them the shift window between the levels (least margin
+  23.3 ps) and flat timing in both modes at SS, TT and FF.
+- `make handoff` built every view of both levels. The partition's views read back into the top
+  give its figures exactly; the top's view reads back within 12 ps at every port but one
+  (`link3_data[82]` setup, 12.1 ps apart, on the safe side).
 
-Closed since the last signed-off release (commit 96938d7): the locked limits of size and
-outline, with the die held at its RTL-freeze outline; the router markers at the pin band; the
-test controller's shift timing on the falling edge, which took the top's shift pads from 784 to
-272 cells; the global-route estimate, which no longer repairs against a false -100 ps; scan
-inputs buffered and repeated; and `make signoff` running every own check. CI (`make ci`) passes
-all eleven steps on a fresh clone of 98c0f14 with an empty HOME, in 1,389 s.
+The release goes ahead from these routed databases. After the release run both misses were
+mended at their cause in the top's route stage (commits 26f1fd9 and 415e2e9, record "Release
+1.0", sections on runs xbar_22 and xbar_23), and the top that the current commit builds (run
+xbar_23) had a whole sign-off of its own, not from a clean clone. Its crossing and clock checks
+pass there, and it misses slack by 0.5 ps (functional setup at SS) and 0.2 ps (shift-mode hold
+at FF) at one endpoint each, where the routed repair's margins leave less than sign-off's
+extraction takes; flat timing misses the same shift path by 0.2 ps. Its routing check had not
+finished when the run was stopped, and every check that had finished but slack passed. No
+release-bar run (`signoff run --release`) was made at either level.
+
+Closed since the previous release run (record "Release: both levels and every own check from one
+make signoff"): the 896 routing markers at the partitions' pin bands (the partition's own wire on
+each pin now stands in the pin of its abstract), the shift window (the top's routed repair now
+holds every copy's pins to it), flat timing (ports are now timed from the top's own registers, as
+the specification says), and a slew miss on the test pins' nets that no mode times. Each open
+item stands in `signoff/pending` with its figure and cause: the current top's two slack misses
+and the flat-timing miss above, the top's first global route over its adjusted capacity by
+3,614 tracks (detailed routing closes), and the top's timing view 12.1 ps from the layout at
+one port. CI (`make ci`) passed all eleven steps on a
+fresh clone of 415e2e9, the last commit that changes the flow, with an empty HOME, in 1,510 s
+(and on 26f1fd9 in 1,448 s).
 
 Cells are planned from each level's first synthesis at W = 2, the top of its range: about 16,100
 a partition (16,082) and 42,500 at the top (42,450), about 171,000 in all against the first
 estimate of 272,000, with nothing padded or cut to approach it. The locked limits are twice
 those counts.
 
+Measured at the release run (commit 6ead7de) unless the row names another run:
+
 | target (specification) | vault_pair | xbar | run |
 |---|---|---|---|
-| setup, func, SS / TT / FF | +4.3 / +46.4 / +71.6 ps | +47.6 / +151.5 / +183.2 ps | release sign-off |
-| hold, func, SS / TT / FF | +22.7 / +13.8 / +7.9 ps | +25.4 / +16.7 / +8.5 ps | release sign-off |
-| hold, shift, SS / TT / FF | +13.2 / +3.3 / +3.6 ps | +26.5 / +17.4 / +3.6 ps | release sign-off |
-| flat timing, both levels | func pass; shift hold at partition endpoints +22.7 / +13.8 / +0.9 ps | func pass; **shift hold -9.0 ps at FF** on the output port `vault3_flit[91]` (sign-off reads it +3.7 ps) | release run, own check |
-| shift window at the partitions' pins | | **core to vault 137.0 ps against 130 (SS)**, vault to ring 135.9 against 135 (TT) | release run, own check |
-| hold buffers under 7% of cell area | 4.64% | 2.67% | release run |
-| SLVT at most 35% of cells | 29.13% | 25.43% | release run |
-| CCLK skew 120 ps, insertion 650 ps | 10.4 ps, 167.9 ps (SS) | 68.8 ps, 430.2 ps (SS, partitions from their views) | clock checks, xbar_17 |
-| LCLK, VCLK skew 60 ps, insertion 380 ps | VCLK 47.2 ps, 165.6 ps (SS) | VCLK 52.8 ps, 236.4 ps (SS) | clock checks, xbar_17 |
-| static IR drop (1% partition, 2% top) | 0.58% VDD, 0.54% VSS | 1.28% VDD, 1.49% VSS | release sign-off |
+| setup, func, SS / TT / FF | +4.3 / +46.4 / +71.6 ps | +0.8 / +148.8 / +176.4 ps | release sign-off |
+| hold, func, SS / TT / FF | +22.7 / +13.8 / +7.9 ps | +24.0 / +12.3 / +4.0 ps | release sign-off |
+| hold, shift, SS / TT / FF | +13.2 / +3.3 / +3.6 ps | +26.3 / +16.7 / +5.3 ps | release sign-off |
+| flat timing, both levels | pass; shift hold at partition endpoints +22.7 / +13.8 / +7.9 ps | pass; shift hold at top endpoints +26.3 / +16.7 / +5.3 ps | release run, own check |
+| shift window at the partitions' pins | | pass, least margin 28.3 / 26.3 / 23.3 ps (SS / TT / FF) | release run, own check |
+| hold buffers under 7% of cell area | 4.64% | 2.21% | release run |
+| SLVT at most 35% of cells | 29.13% | 29.62% | release run |
+| CCLK port registers within 5% of the period of the mean | pass | **40.0 ps against 35.45 ps** | release sign-off |
+| synchronizers keep to their scheme | pass | **one first stage feeds a lockup latch** (mended on xbar_22) | release sign-off |
+| CCLK skew 120 ps, insertion 650 ps | 10.4 ps, 167.9 ps (SS) | 73.2 ps, 448.4 ps (SS, partitions from their views) | clock checks, release run |
+| LCLK, VCLK skew 60 ps, insertion 380 ps | VCLK 47.2 ps, 165.6 ps (SS) | VCLK 52.8 ps, 238.6 ps; LCLK 14.9 ps, 268.5 ps (SS) | clock checks, release run |
+| static IR drop (1% partition, 2% top) | 0.58% | 1.77% | release sign-off |
 | outline at RTL freeze (7,300 / 137,300 um2) | 7,276.9 um2 | 137,183 um2 | release sign-off |
 | cells (limit 32,200 / 85,000) | 16,082 | 42,450 | synthesis |
-| power at TT, workload run | 26.2 mW | 400.9 mW | release sign-off |
+| power at TT, workload run | 26.2 mW | 404.5 mW | release sign-off |
 | link rate, one beat per link clock | 100% | 100% | bench, workload |
 | DRC, LVS | pass, pass | pass, pass | release sign-off |
-| routing | pass | **896 end-of-line keep-out markers on M5** | release sign-off |
-| router violations | 0 | 0 | flow gate, xbar_17 |
+| routing | pass | pass | release sign-off |
+| router violations | 0 | 0 | flow, xbar_20 |
 
 ## Building
 
