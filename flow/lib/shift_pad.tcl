@@ -75,11 +75,28 @@ proc shift_pad_reaches {inst target depth} {
     return 0
 }
 
-# Pad every register pin of the tables whose shift hold is under target at a corner. With a
-# setup guard (ps), an endpoint whose functional setup slack at SS would fall under the guard
+# The target (ps) of an endpoint: targets is one number for all, or a list of glob patterns
+# and targets, the first pattern that matches the endpoint giving its target
+proc shift_pad_target {targets end} {
+    if {[llength $targets] == 1} {
+        return $targets
+    }
+    foreach {pattern target} $targets {
+        if {[string match $pattern $end]} {
+            return $target
+        }
+    }
+    error "shift_pad: no target for $end"
+}
+
+# Pad every register pin of the tables whose shift hold is under its target at a corner. With
+# a setup guard (ps), an endpoint whose functional setup slack at SS would fall under the guard
 # once padded gets its delay cells on the startpoint's branch towards it instead, so that only
 # the shift path through that branch is delayed.
-proc shift_pad {target tables {setup_guard ""}} {
+proc shift_pad {targets tables {setup_guard ""}} {
+    if {[llength $targets] != 1 && [llength $targets] % 2} {
+        error "shift_pad: targets must be one number or pairs of pattern and number: $targets"
+    }
     lassign $tables ss_table tt_table ff_table
     set slack [dict create SS [shift_pad_read $ss_table] TT [shift_pad_read $tt_table] FF [shift_pad_read $ff_table]]
     # Shortfall at SS, and at FF the larger of FF's and TT's
@@ -87,6 +104,7 @@ proc shift_pad {target tables {setup_guard ""}} {
     set ports {}
     foreach corner {SS TT FF} {
         dict for {end value} [dict get $slack $corner] {
+            set target [shift_pad_target $targets $end]
             if {$value >= $target} continue
             if {[string first / $end] < 0} {
                 dict set ports $end 1
@@ -99,7 +117,7 @@ proc shift_pad {target tables {setup_guard ""}} {
             }
         }
     }
-    puts "shift_pad: [dict size $needs] register pins under $target ps, [dict size $ports] output ports left to sign-off"
+    puts "shift_pad: [dict size $needs] register pins under their target ($targets ps), [dict size $ports] output ports left to sign-off"
     if {$setup_guard ne ""} {
         set starts [dict create]
         foreach corner {SS TT FF} {
@@ -195,7 +213,7 @@ proc shift_pad {target tables {setup_guard ""}} {
     set_dont_touch $padded
     # Write what was padded, with the functional setup slack left at each pin
     set file [open $::report_dir/5_3_eco_shift_pad.tsv w]
-    puts $file "# delay cells on shift-mode hold misses, target $target ps; written by flow/lib/shift_pad.tcl"
+    puts $file "# delay cells on shift-mode hold misses, target $targets ps; written by flow/lib/shift_pad.tcl"
     puts $file [join {endpoint need_SS_ps need_FF_ps cells func_setup_slack_ps} \t]
     dict for {end need} $needs {
         set ss [expr {[dict exists $need SS] ? [format %.1f [dict get $need SS]] : "-"}]

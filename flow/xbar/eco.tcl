@@ -18,8 +18,15 @@ xbar_open $block_dir/5_2_route.odb {SS FF}
 # than at FF. A whole shift-mode hold repair in this session would buffer shared functional paths
 # too. Output ports are left out: the router's timer holds an output against the late arrival at
 # its reference register, the sign-off's against the early one, and the sign-off passes them.
+# The crossings' first synchronizer stages get a target of their own. Their launch and capture
+# registers sit on different trees, joined only near the SCLK port, and the sign-off's extraction
+# reads such a path worse than this one: on run xbar_23, timed here at FF on the sign-off's
+# parasitics and on this extraction, the first stages read up to 17.3 ps worse, every other
+# endpoint at most 9.9 ps (4.4 ps at the 99th percentile), and u_link0's visible_gray[4] crossing
+# failed sign-off by 0.2 ps with 15.0 ps here.
 source flow/lib/shift_pad.tcl
-shift_pad [flow_env SHIFT_HOLD_TARGET 12] [lmap corner {SS TT FF} { file join $report_dir shift_hold_$corner.tsv }]
+shift_pad [list *_sync.stage1* [flow_env SHIFT_CROSSING_TARGET 25] * [flow_env SHIFT_HOLD_TARGET 12]] \
+    [lmap corner {SS TT FF} { file join $report_dir shift_hold_$corner.tsv }]
 
 # Delay each partition copy's early shift-clock pin until its pairs keep 5 ps inside the window
 # Each top layout moves the spread of a copy's three pins by up to 56 ps (records of runs xbar_16
@@ -111,7 +118,11 @@ flow_skip_noise_cures
 
 # The rounds' routing is held to 30 minutes in all: on the top each round reroutes for 3 to 5
 # minutes, and unbounded rounds ran past 45 minutes for a few picoseconds.
-flow_repair_routed 2 6 $rules $report_dir/${stage}_drc.rpt 1800
+# The setup margin covers the sign-off extraction's reading of the spine's nets into the
+# partitions: on run xbar_23, timed here at SS on the sign-off's parasitics and on this
+# extraction, setup endpoints read up to 7.5 ps worse there (u_pair7/spine_data[587], which
+# failed sign-off by 0.5 ps with 7.1 ps here), though 1.3 ps better on the mean.
+flow_repair_routed 10 6 $rules $report_dir/${stage}_drc.rpt 1800
 set_dont_use $kit_dont_use
 write_db $block_dir/$stage.odb
 

@@ -11,7 +11,7 @@ source flow/xbar/setup.tcl
 set ::clock_tree_built 1
 set corner [flow_env FLOW_CORNER SS]
 set database [flow_env FLOW_DATABASE $block_dir/5_2_route.odb]
-set bound [flow_env SHIFT_HOLD_BOUND 20]
+set bound [flow_env SHIFT_HOLD_BOUND 30]
 set table [flow_env SHIFT_HOLD_TABLE $report_dir/shift_hold_$corner.tsv]
 
 set ::block_sdc constraints/xbar_shift.sdc
