@@ -7,14 +7,10 @@ corner for the die's test and thermal-sensor controller. The link PHYs must stan
 west edge, the vault controllers along its south edge and the test controller in the notch. You
 supply every clock and reset from outside, and power from above over the whole block.
 
-Release 1.0 (commit 6ead7de, layouts of runs vault_pair_12 and xbar_20) is not signed off. In
-its release run (record "Release 1.0") the partition passes sign-off, and the top passes every
-check but two items: a synchronizer's first stage that feeds a scan lockup latch and one
-``scan_out`` register whose clock arrives 40.0 ps from the mean against 35.45 ps allowed. Both
-are mended in the top that the current commit builds (run xbar_23), which misses setup and
-shift-mode hold by under a picosecond at one endpoint each instead. Figures of sections below that name run xbar_11 come from the
-last signed-off layout (commit 96938d7) and were not measured again on the release layouts. See
-Known limits and open items.
+Release 1.1 (commit 6a35021, layouts of runs vault_pair_12 and xbar_24) is signed off: in its
+release run (record "Release 1.1") both levels pass sign-off and every own check passes. Figures
+of sections below that name run xbar_11 come from an earlier signed-off layout (commit 96938d7)
+and were not measured again on the release layouts. See Known limits and open items.
 
 Pins
 ----
@@ -76,7 +72,7 @@ Clocks
 
 Every clock is asynchronous to every other. Each pin drives its own tree from a clock mux that
 selects ``sclk`` in test mode. The figures below are from flat timing of the release layouts
-(runs vault_pair_12 and xbar_20, record "Release 1.0") with the partitions' netlists and
+(runs vault_pair_12 and xbar_24, record "Release 1.1") with the partitions' netlists and
 parasitics. Latency is
 taken from the clock pin to every register clock pin of both levels, midway between early and
 late, with clock gates and SRAMs left out. Insertion is the latest of these.
@@ -96,36 +92,36 @@ late, with clock gates and SRAMs left out. Insertion is the latest of these.
      - ``cclk``
      - north
      - 709 ps
-     - 75.1 (48.8) ps
-     - 455.3 (294.9) ps
+     - 69.6 (46.1) ps
+     - 450.6 (292.7) ps
      - 120 ps, 650 ps
    * - LCLK0 to LCLK3
      - ``lclk0`` to ``lclk3``
      - west
      - 1066 ps
      - 16.4 (19.6) ps
-     - 274.8 (185.6) ps
+     - 273.9 (185.1) ps
      - 60 ps, 380 ps
    * - VCLK0 to VCLK7
      - ``vclk0`` to ``vclk7``
      - south
      - 800 ps
      - 47.3 (37.4) ps
-     - 234.0 (150.5) ps
+     - 233.9 (150.5) ps
      - 60 ps, 380 ps
    * - RCLK
      - ``rclk``
      - north
      - 10 ns
-     - 36.4 (26.2) ps
-     - 393.6 (259.8) ps
+     - 37.3 (27.7) ps
+     - 393.4 (260.0) ps
      - none
    * - SCLK
      - ``sclk``
      - notch
      - 10 ns
-     - 143.6 (117.4) ps
-     - 755.3 (440.4) ps
+     - 140.6 (116.1) ps
+     - 751.9 (438.9) ps
      - none
 
 Every port budget counts from the
@@ -375,22 +371,23 @@ M7 pins, so the drop in your own grid above them is not part of the block's shar
      - ``vault_pair``
      - limit
    * - power at TT (estimate)
-     - 407.4 mW
+     - 403.9 mW
      - 26.2 mW
      -
    * - static IR drop
-     - 1.25% on VDD, 1.47% on VSS
-     - 0.58% (4.0 mV)
+     - 1.75% on VDD (12.2 mV), 1.50% on VSS
+     - 0.58% on VDD (4.0 mV), 0.54% on VSS
      - 2%, 1%
 
 The top's figure is the whole block, with each partition counted at its own 26.2 mW, of which its
-eight SRAMs take 20.2 mW (record "vault_pair: whole sign-off"). The activity comes from the
+eight SRAMs take 20.2 mW (record "vault_pair: whole sign-off"). The figures are from the release
+run of release 1.1 (record "Release 1.1"). The activity comes from the
 testbench's ``workload`` run (all four links at one beat per link clock, random packets to
 random vaults), which sign-off simulates on the final netlist with extracted parasitics and CCLK
 at 1.41 GHz. The whole run counts, and the records give neither its length nor its toggle rates.
 The power figures rest on the SRAMs' typical-only Liberty views and the specification's 2.0 mW
 per 128x64 and 1.2 mW per 64x64 SRAM on top of them, so they are estimates. The worst drops of
-the two levels add up to 2.05% against the 3%.
+the two levels add up to 2.33% against the 3%.
 
 Notch for the test and thermal-sensor controller
 ------------------------------------------------
@@ -413,26 +410,14 @@ Known limits and open items
    * - item
      - figure
      - run or record
-   * - Sign-off's crossing check of the release top: the first stage of
-       ``u_link3.u_receive.u_freed_sync`` feeds scan lockup latch ``scan_lockup_7_21``.
-       Mended on runs xbar_22 and xbar_23, whose crossing checks pass.
-     - 1 item
-     - run xbar_20, record "Release 1.0"
-   * - Sign-off's clock check of the release top: the register behind one ``scan_out`` port
-       takes CCLK 40.0 ps after the mean arrival, against 5% of the period. On run xbar_23 the
-       flow's timer puts all eight within 14.5 ps, and sign-off's clock check passes.
-     - 40.0 ps against 35.45 ps
-     - run xbar_20, record "Release 1.0"
-   * - Sign-off's slack check of the current top (run xbar_23): functional setup at SS on one
-       spine input of ``u_pair7``, and shift-mode hold at FF on one synchronizer input of link 0.
-     - -0.5 ps, -0.2 ps
-     - run xbar_23, record "Release 1.0"
-   * - The top's timing view read back against the routed top: one link data input's setup.
-     - 12.1 ps apart, the view pessimistic
-     - run xbar_20, record "Release 1.0"
+   * - The top's timing view read back against the routed top: one link data input's setup at
+       SS. Every port is within 12 ps at FF.
+     - 12.5 ps apart, the view pessimistic
+     - run xbar_24, record "Release 1.1"
    * - First global route over its adjusted capacity. Every edge still has free tracks.
      - 3,614 tracks on 2,791 gcell edges
-     - runs xbar_19 and xbar_20, record "xbar: global route and the spine's congestion"
+     - runs xbar_19, xbar_20 and xbar_24 (the same stages up to global routing), record "xbar:
+       global route and the spine's congestion"
    * - The DRC deck runs on the windows that sign-off picks.
      - 287 of 1,431 windows
      - record "Both levels: whole sign-off from one make signoff"
@@ -516,8 +501,9 @@ limits of the views:
   ports at SS.
 * An input pin's view holds the whole wire to its first buffer as one capacitance, so your
   driver's delay into it differs from its delay into the routed wire. On the link pins of the
-  release layout (run xbar_20) setup reads up to 12.1 ps worse and hold up to 10.3 ps better
-  than in the top's own timing at SS (21.2 ps better and 15.6 ps worse on xbar_17). Keep 25 ps of
+  release 1.1 layout (run xbar_24) setup reads up to 12.5 ps worse and hold up to 10.8 ps better
+  than in the top's own timing at SS (12.1 and 10.3 ps on xbar_20; 21.2 ps better and 15.6 ps
+  worse on xbar_17). Keep 25 ps of
   setup and 15 ps of hold margin on the ``link<L>_data`` inputs when you time the chip with the
   top's view.
 * In the shift mode the partition's window at its three clock pins is left out of its views,

@@ -142,3 +142,6 @@ xbar_22,xbar,6_final,15.3,0.0,7.8,,0,72892
 xbar_23,xbar,5_2_route,-61.6,-188.5,2.7,,207,72829
 xbar_23,xbar,5_3_eco,6.8,0.0,6.0,,0,72857
 xbar_23,xbar,6_final,6.8,0.0,6.0,,0,72857
+xbar_24,xbar,5_2_route,-61.6,-188.5,2.7,,207,72829
+xbar_24,xbar,5_3_eco,13.5,0.0,6.0,,0,72863
+xbar_24,xbar,6_final,13.5,0.0,6.0,,0,72863

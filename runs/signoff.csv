@@ -18,16 +18,16 @@ vault_pair,wire_length_um,153874
 xbar,bench_contention_min_share_pct,25
 xbar,bench_latency_worst_ps,25022
 xbar,bench_link_beats_pct,100
-xbar,cell_area_um2,9895.65
+xbar,cell_area_um2,9899.65
 xbar,core_area_um2,135491
 xbar,die_area_um2,137183
 xbar,excepted_endpoints,1080
 xbar,exceptions,23
-xbar,hold_slack_ns,0.004024
+xbar,hold_slack_ns,0.00345
 xbar,max_delays_ns,12.575
 xbar,period_ns,0.709
-xbar,power_mw,404.544
-xbar,setup_slack_ns,0.000758
+xbar,power_mw,403.937
+xbar,setup_slack_ns,0.009019
 xbar,synth_cells,42450
 xbar,timed_endpoints,68830
-xbar,wire_length_um,1.63821e+06
+xbar,wire_length_um,1.62317e+06
