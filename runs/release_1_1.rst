@@ -198,3 +198,61 @@ other:
      SIGNOFF PASS vault_pair: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
   Its record check compared the 18 recorded figures with this run's and passed.
+- ``xbar`` (``-j 8``, 92 min 25 s)::
+
+     SIGNOFF PASS xbar: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+  Its record check compared the 18 recorded figures with this run's and passed.
+
+CI (``.ci/run`` with an empty environment and ``HOME=/nonexistent_home``) passed all eleven
+steps on a fresh clone of 6a35021 in 1,502 s. The commits after 6a35021 change only documents.
+
+What stays open
+---------------
+
+``signoff/pending`` holds two rows of the project's own, and no sign-off row:
+
+- ``flow_xbar_grt_overflow``: the top's first global route is 3,614 tracks over its adjusted
+  capacity on 2,791 gcell edges (xbar_24 shares every stage up to global routing with xbar_20);
+  detailed routing closes with no violation. Three settings were tried (record "xbar: global
+  route and the spine's congestion"); none was tried in this record.
+- ``handoff_view``: the top's slow view reads one port check 12.5 ps from the layout, on the
+  safe side.
+
+The top's release-bar run, every check line as printed (excerpt of its log)::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 52 s
+   PASS  structure    7 of 7 items passed, 55 s
+   PASS  design       14 of 14 items passed, 61 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        29 of 29 items passed, 291 s
+   PASS  coverage     3 of 3 items passed, 294 s
+   PASS  equiv        6 of 6 items passed, 658 s
+   PASS  rtl          7 of 7 items passed, 670 s
+   PASS  placement    4 of 4 items passed, 717 s
+   PASS  gatesim      24 of 24 items passed, 754 s
+   PASS  grid         7 of 7 items passed, 1417 s
+   PASS  crossings    9 of 9 items passed, 1456 s
+   PASS  mutants      2 of 2 items passed, 1560 s
+   PASS  lvs          7 of 7 items passed, 1684 s
+   PASS  macros       11 of 11 items passed, 2312 s
+   PASS  power        17 of 17 items passed, 2610 s
+   PASS  drc          3 of 3 items passed, 2662 s
+   PASS  electrical   13 of 13 items passed, 2799 s
+   PASS  parasitics   3 of 3 items passed, 2801 s
+   PASS  slack        36 of 36 items passed, 2802 s
+   PASS  corners      11 of 11 items passed, 2802 s
+   PASS  clocks       49 of 49 items passed, 5048 s
+   PASS  constrained  19 of 19 items passed, 5048 s
+   PASS  exceptions   3 of 3 items passed, 5049 s
+   PASS  sdc          34 of 34 items passed, 5050 s
+   PASS  ir           2 of 2 items passed, 5232 s
+   PASS  routing      6 of 6 items passed, 5528 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS xbar: 30 passed; not applicable: frozen, antenna, rebuilt, faults

@@ -6,7 +6,7 @@ hand them to the vault controllers, with the source link written into each heade
 regenerated. It is built in ASAP7 at 1.41 GHz as two levels: the top `xbar` and the partition
 `vault_pair`, which is placed eight times along the south edge and holds two vault ports each.
 
-![Routed top level, run xbar_20](doc/img/xbar_route.png)
+![Routed top level, run xbar_24](doc/img/xbar_route.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and [doc/integration.rst](doc/integration.rst) says what
@@ -15,74 +15,65 @@ protocol model [doc/model.rst](doc/model.rst).
 
 ## Status
 
-**Release 1.0 is commit 6ead7de, and the design is not signed off.** Its release run (record
-"Release 1.0", run on 2026-12-25) built both levels from RTL on a clean clone with an empty
-build folder (runs vault_pair_12, same layout, and xbar_20), ran `make signoff`, then `make
-handoff` and the views' read-back checks:
+**Release 1.1 is commit 6a35021, and both levels are signed off.** Its release run (record
+"Release 1.1", run on 2026-12-25) built both levels from RTL on a clean clone with an empty
+build folder (runs vault_pair_12 and xbar_24), ran `make signoff`, then `make handoff` and the
+views' read-back checks:
 
 - `vault_pair`: SIGNOFF PASS, 28 checks.
-- `xbar`: SIGNOFF FAIL on two items; its 28 other checks pass, routing, slack and electrical in
-  both modes at SS, TT and FF among them.
-  - crossings: a synchronizer's first stage (`u_link3.u_receive.u_freed_sync.stage1[0]`) feeds a
-    scan lockup latch, where a chain's run of one clock domain ended in two first stages.
-  - clocks: the register behind `scan_out[3]` takes CCLK 40.0 ps after its mean arrival,
-    against 35.45 ps allowed (5% of the period).
+- `xbar`: SIGNOFF PASS, 29 checks.
 - All twelve own checks pass, among them the shift window between the levels (least margin
-  23.3 ps) and flat timing in both modes at SS, TT and FF.
+  25.4 ps, at FF) and flat timing in both modes at SS, TT and FF.
 - `make handoff` built every view of both levels. The partition's views read back into the top
-  give its figures exactly; the top's view reads back within 12 ps at every port but one
-  (`link3_data[82]` setup, 12.1 ps apart, on the safe side).
+  give its figures within 0.05 ps; the top's views read back within 12 ps at every port at FF,
+  and at every port but one at SS (`link3_data[243]` setup, 12.5 ps apart, the view on the
+  safe side).
+- The release bars (`signoff run signoff/<level>.toml --release`, after the recording run)
+  give SIGNOFF PASS at both levels: 29 checks for `vault_pair` and 30 for `xbar`, the
+  comparison with the recorded figures among them.
 
-The release goes ahead from these routed databases. After the release run both misses were
-mended at their cause in the top's route stage (commits 26f1fd9 and 415e2e9, record "Release
-1.0", sections on runs xbar_22 and xbar_23), and the top that the current commit builds (run
-xbar_23) had a whole sign-off of its own, not from a clean clone. Its crossing and clock checks
-pass there, and it misses slack by 0.5 ps (functional setup at SS) and 0.2 ps (shift-mode hold
-at FF) at one endpoint each, where the routed repair's margins leave less than sign-off's
-extraction takes; flat timing misses the same shift path by 0.2 ps. Its routing check had not
-finished when the run was stopped, and every check that had finished but slack passed. No
-release-bar run (`signoff run --release`) was made at either level.
+Release 1.0 (commit 6ead7de, record "Release 1.0") was not signed off: the top failed a
+crossing check (a synchronizer's first stage fed a scan lockup latch) and a clock check (a scan
+chain's end register 40.0 ps from CCLK's mean arrival). The top's route stage now mends both at
+their cause (runs xbar_22 and xbar_23). A whole sign-off of xbar_23 then missed slack by 0.5 ps
+(setup) and 0.2 ps (shift hold), because sign-off's extraction reads some paths worse than the
+flow's, the crossings' first stages by up to 17.3 ps in the shift mode; the routed repair's
+margins now cover the measured offsets (run xbar_24).
 
-Closed since the previous release run (record "Release: both levels and every own check from one
-make signoff"): the 896 routing markers at the partitions' pin bands (the partition's own wire on
-each pin now stands in the pin of its abstract), the shift window (the top's routed repair now
-holds every copy's pins to it), flat timing (ports are now timed from the top's own registers, as
-the specification says), and a slew miss on the test pins' nets that no mode times. Each open
-item stands in `signoff/pending` with its figure and cause: the current top's two slack misses
-and the flat-timing miss above, the top's first global route over its adjusted capacity by
-3,614 tracks (detailed routing closes), and the top's timing view 12.1 ps from the layout at
-one port. CI (`make ci`) passed all eleven steps on a
-fresh clone of 415e2e9, the last commit that changes the flow, with an empty HOME, in 1,510 s
-(and on 26f1fd9 in 1,448 s).
+What stays open is in `signoff/pending`, as rows of the project's own, with figure and cause:
+the top's first global route is over its adjusted capacity by 3,614 tracks (detailed routing
+closes with no violation), and the top's slow timing view is 12.5 ps from the layout at one port.
+CI (`make ci`) passed all eleven steps on a fresh clone of 6a35021 with an empty HOME, in
+1,502 s. The commits after 6a35021 change only documents.
 
 Cells are planned from each level's first synthesis at W = 2, the top of its range: about 16,100
 a partition (16,082) and 42,500 at the top (42,450), about 171,000 in all against the first
 estimate of 272,000, with nothing padded or cut to approach it. The locked limits are twice
 those counts.
 
-Measured at the release run (commit 6ead7de) unless the row names another run:
+Measured at the release run of release 1.1 (commit 6a35021) unless the row names another run:
 
 | target (specification) | vault_pair | xbar | run |
 |---|---|---|---|
-| setup, func, SS / TT / FF | +4.3 / +46.4 / +71.6 ps | +0.8 / +148.8 / +176.4 ps | release sign-off |
-| hold, func, SS / TT / FF | +22.7 / +13.8 / +7.9 ps | +24.0 / +12.3 / +4.0 ps | release sign-off |
-| hold, shift, SS / TT / FF | +13.2 / +3.3 / +3.6 ps | +26.3 / +16.7 / +5.3 ps | release sign-off |
-| flat timing, both levels | pass; shift hold at partition endpoints +22.7 / +13.8 / +7.9 ps | pass; shift hold at top endpoints +26.3 / +16.7 / +5.3 ps | release run, own check |
-| shift window at the partitions' pins | | pass, least margin 28.3 / 26.3 / 23.3 ps (SS / TT / FF) | release run, own check |
-| hold buffers under 7% of cell area | 4.64% | 2.21% | release run |
-| SLVT at most 35% of cells | 29.13% | 29.62% | release run |
-| CCLK port registers within 5% of the period of the mean | pass | **40.0 ps against 35.45 ps** | release sign-off |
-| synchronizers keep to their scheme | pass | **one first stage feeds a lockup latch** (mended on xbar_22) | release sign-off |
-| CCLK skew 120 ps, insertion 650 ps | 10.4 ps, 167.9 ps (SS) | 73.2 ps, 448.4 ps (SS, partitions from their views) | clock checks, release run |
-| LCLK, VCLK skew 60 ps, insertion 380 ps | VCLK 47.2 ps, 165.6 ps (SS) | VCLK 52.8 ps, 238.6 ps; LCLK 14.9 ps, 268.5 ps (SS) | clock checks, release run |
-| static IR drop (1% partition, 2% top) | 0.58% | 1.77% | release sign-off |
+| setup, func, SS / TT / FF | +4.3 / +46.4 / +71.6 ps | +9.0 / +150.7 / +197.4 ps | release sign-off |
+| hold, func, SS / TT / FF | +22.7 / +13.8 / +7.9 ps | +25.3 / +12.2 / +3.45 ps | release sign-off |
+| hold, shift, SS / TT / FF | +13.2 / +3.3 / +3.6 ps | +25.9 / +16.9 / +9.5 ps | release sign-off |
+| flat timing, both levels | pass; hold at partition endpoints, func / shift at FF: +7.9 / +7.9 ps | pass; hold at top endpoints, func / shift at FF: +3.5 / +9.5 ps | release run, own check |
+| shift window at the partitions' pins | | pass, least margin 32.2 / 28.9 / 25.4 ps (SS / TT / FF) | release run, own check |
+| hold buffers under 7% of cell area | 4.64% | 2.25% | release run |
+| SLVT at most 35% of cells | 29.13% | 29.56% | release run |
+| CCLK port registers within 5% of the period of the mean | pass, 5.1 ps | pass, 15.5 ps | release sign-off |
+| synchronizers keep to their scheme | pass | pass | release sign-off |
+| CCLK skew 120 ps, insertion 650 ps | 10.4 ps, 167.9 ps (SS) | 68.7 ps, 441.6 ps (SS, partitions from their views) | clock checks, release run |
+| LCLK, VCLK skew 60 ps, insertion 380 ps | VCLK 47.2 ps, 165.6 ps (SS) | VCLK 52.8 ps, 238.6 ps; LCLK 15.3 ps, 268.7 ps (SS) | clock checks, release run |
+| static IR drop (1% partition, 2% top) | 0.58% | 1.75% | release sign-off |
 | outline at RTL freeze (7,300 / 137,300 um2) | 7,276.9 um2 | 137,183 um2 | release sign-off |
 | cells (limit 32,200 / 85,000) | 16,082 | 42,450 | synthesis |
-| power at TT, workload run | 26.2 mW | 404.5 mW | release sign-off |
+| power at TT, workload run | 26.2 mW | 403.9 mW | release sign-off |
 | link rate, one beat per link clock | 100% | 100% | bench, workload |
 | DRC, LVS | pass, pass | pass, pass | release sign-off |
 | routing | pass | pass | release sign-off |
-| router violations | 0 | 0 | flow, xbar_20 |
+| router violations | 0 | 0 | flow, vault_pair_12 and xbar_24 |
 
 ## Building
 
