@@ -136,13 +136,17 @@ Sign-off's worst slack (ps):
 ==================  ==================================  ==================================
 check               vault_pair (SS / TT / FF)           xbar (SS / TT / FF)
 ==================  ==================================  ==================================
-setup, func         +4.3 / +46.4 / +71.6                +9.0 / +150.7 / +197.4
+setup, func         +4.3 / +46.4 / +71.6                +9.0 / +144.2 / +173.7
 hold, func          +22.7 / +13.8 / +7.9                +25.3 / +12.2 / +3.45
 hold, shift         +13.2 / +3.3 / +3.6                 +25.9 / +16.9 / +9.5
 ==================  ==================================  ==================================
 
 The top's worst setup endpoint is ``u_pair7/spine_data[868]`` (from
-``u_spine.g_lane[3].u_lane.out_data[100]``), its worst functional hold the input
+``u_spine.g_lane[3].u_lane.out_data[100]``) at SS, and the scan outputs ``scan_out[3]`` at TT
+and ``scan_out[5]`` at FF, which the functional mode times too. An earlier version of this
+record gave +150.7 and +197.4 ps at TT and FF: those are the worst register endpoint of the same
+run (``u_link0.u_read.request_dest[6]``), read with the output checks left out, and no run gave
+them as its worst slack. Its worst functional hold the input
 ``link0_data[171]`` at FF, and its worst shift hold ``u_ring_node.held[18]`` at FF. The CCLK
 port registers of the top lie within 15.5 ps of CCLK's mean (limit 35.45 ps); static IR drop is
 1.75% on VDD at the top and 0.58% in the partition; power at TT on the workload run is 403.9 mW

@@ -55,7 +55,7 @@ Measured at the release run of release 1.1 (commit 6a35021) unless the row names
 
 | target (specification) | vault_pair | xbar | run |
 |---|---|---|---|
-| setup, func, SS / TT / FF | +4.3 / +46.4 / +71.6 ps | +9.0 / +150.7 / +197.4 ps | release sign-off |
+| setup, func, SS / TT / FF | +4.3 / +46.4 / +71.6 ps | +9.0 / +144.2 / +173.7 ps | release sign-off |
 | hold, func, SS / TT / FF | +22.7 / +13.8 / +7.9 ps | +25.3 / +12.2 / +3.45 ps | release sign-off |
 | hold, shift, SS / TT / FF | +13.2 / +3.3 / +3.6 ps | +25.9 / +16.9 / +9.5 ps | release sign-off |
 | flat timing, both levels | pass; hold at partition endpoints, func / shift at FF: +7.9 / +7.9 ps | pass; hold at top endpoints, func / shift at FF: +3.5 / +9.5 ps | release run, own check |
