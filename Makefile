@@ -146,3 +146,33 @@ flat-timing-catch: flat-parasitics
 	sed 's/^set shift_period .*/set shift_period 400/' constraints/xbar_shift.sdc > build/flat/cases/xbar_shift_cut.sdc
 	$(FLAT_ENV) FLAT_SDC_SHIFT=build/flat/cases/xbar_shift_cut.sdc FLAT_MODES=shift FLAT_CORNERS=FF \
 		FLAT_OUT_DIR=build/flat/cases/out scripts/expect_failure.sh "shift *FF *setup .*FAIL" scripts/flat_timing.sh
+
+.PHONY: power-breakdown power-breakdown-catch
+
+# Power by unit, group, threshold and activity from each level's sign-off power run. POWER_SIGNOFF
+# and POWER_BUILD may name another run's sign-off and layout folders.
+POWER_SIGNOFF ?= build/signoff
+POWER_BUILD ?= build
+POWER_OUT ?= build/power
+
+power-breakdown:
+	scripts/power_breakdown.py --level vault_pair --signoff $(POWER_SIGNOFF)/vault_pair \
+		--netlist $(POWER_BUILD)/vault_pair/6_final.v --def $(POWER_BUILD)/vault_pair/6_final.def \
+		--limits signoff/vault_pair.limits.toml --out $(POWER_OUT)/vault_pair
+	scripts/power_breakdown.py --level xbar --signoff $(POWER_SIGNOFF)/xbar \
+		--partition $(POWER_SIGNOFF)/vault_pair --partition-units $(POWER_OUT)/vault_pair/units.json \
+		--netlist $(POWER_BUILD)/xbar/6_final.v --def $(POWER_BUILD)/xbar/6_final.def \
+		--limits signoff/xbar.limits.toml --out $(POWER_OUT)/xbar
+
+# The breakdown must fail on an activity file with a line cut short
+power-breakdown-catch:
+	@rm -rf $(POWER_OUT)/cases && mkdir -p $(POWER_OUT)/cases/cut_activity/activity
+	ln -s $(abspath $(POWER_SIGNOFF)/vault_pair/power) $(POWER_OUT)/cases/cut_activity/power
+	ln -s $(abspath $(POWER_SIGNOFF)/vault_pair/report.json) $(POWER_OUT)/cases/cut_activity/report.json
+	cp $(POWER_SIGNOFF)/vault_pair/activity/run.log $(POWER_OUT)/cases/cut_activity/activity/
+	sed '100s/ [^ ]*}$$/}/' $(POWER_SIGNOFF)/vault_pair/activity/activity.tcl \
+		> $(POWER_OUT)/cases/cut_activity/activity/activity.tcl
+	scripts/expect_failure.sh "activity.tcl:100: line does not parse" scripts/power_breakdown.py --level vault_pair \
+		--signoff $(POWER_OUT)/cases/cut_activity --netlist $(POWER_BUILD)/vault_pair/6_final.v \
+		--def $(POWER_BUILD)/vault_pair/6_final.def --limits signoff/vault_pair.limits.toml \
+		--out $(POWER_OUT)/cases/out

@@ -93,6 +93,8 @@ verdict SIGNOFF PASS counts as signed off.
 | `make four-state`, `make scan-flush`, `make flat-timing`, `make check-floorplan`, `make xbar-shift-check`, `make xbar-shift-window` | one own check each |
 | `make vault_pair-clock-check`, `make xbar-clock-check`, `make vault_pair-hold-share`, `make xbar-hold-share`, `make vault_pair-slvt-share`, `make xbar-slvt-share` | one own check each, on the level's final layout |
 | `make four-state-catch`, `make scan-flush-catch`, `make flat-timing-catch`, `make vault_pair-check-catch`, `make xbar-check-catch`, `make xbar-clock-check-catch`, `make vault_pair-share-catch`, `make xbar-share-catch`, `make xbar-shift-check-catch`, `make xbar-shift-window-catch` | each own check on a broken input, which it must fail |
+| `make power-breakdown` | power by unit, group, clock tree and threshold, the spine's activity and the idle clocking, from each level's sign-off power run (`POWER_SIGNOFF`, `POWER_BUILD` may name another run's folders); tables in `build/power/` |
+| `make power-breakdown-catch` | the breakdown on an activity file with a line cut short, which it must fail |
 | `make model` | the protocol model (outside CI) |
 
 The own checks are listed in `OWN_CHECKS` in the Makefile. `make signoff` runs every step even
