@@ -982,12 +982,15 @@ def emit_spine(emit, design, rows, activity, chains, core_period, placement, by_
         for lane in range(4):
             values = [power.get((lane, chain, s), 0.0) for s in range(9)]
             segment_rows.append([f"{lane} {chain}"] + [mw(v, 2) for v in values] + [mw(sum(values), 2)])
+    for chain in ("west", "east"):
+        values = [sum(power.get((l, chain, s), 0.0) for l in range(4)) for s in range(9)]
+        segment_rows.append([f"{chain}, all lanes"] + [mw(v, 2) for v in values] + [mw(sum(values), 2)])
     totals = [sum(power.get((l, c, s), 0.0) for l in range(4) for c in ("west", "east")) for s in range(9)]
     segment_rows.append(["all"] + [mw(v, 2) for v in totals] + [mw(sum(totals), 2)])
     cells = [sum(counts.get((l, c, s), 0) for l in range(4) for c in ("west", "east")) for s in range(9)]
     segment_rows.append(["cells"] + [str(c) for c in cells] + [str(sum(cells))])
     launched = ", ".join(f"lane {lane} '{labels[launch_segment[lane]]}'" for lane in range(4))
-    emit(f"Spine repeaters by segment (mW, TT; launch registers in {launched}; "
+    emit(f"Spine repeaters by segment (mW, TT, internal and switching; launch registers in {launched}; "
          f"east registers in '{labels[east_segment]}')",
          rst_table(["lane, chain"] + labels + ["all"], segment_rows))
 
@@ -1119,7 +1122,7 @@ def emit_idle_clocks(emit, design, rows, activity, units, register_clock, logic)
         quiet = [e for share, e in samples if share < 0.01]
         energy[cell] = statistics.median(quiet) if quiet else min(e for _, e in samples)
 
-    table = defaultdict(lambda: [0, 0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0])
+    table = defaultdict(lambda: [0, 0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0])
     for name in registers:
         edges, loads = details[name]
         root, through_gate = register_clock.get(name, (None, False))
@@ -1134,18 +1137,22 @@ def emit_idle_clocks(emit, design, rows, activity, units, register_clock, logic)
         entry[4 if not gated else 5] += idle
         entry[6] += rows[name][1]
         entry[7] += (rate / 2) if rate else edges
+        # Registers that change in under 1% of their cycles hold a constant or a seldom count
+        if not gated and edges and loads < 0.01 * edges:
+            entry[8] += idle
     result = []
-    for unit, (count, gated, edges, loads, open_idle, gated_idle, internal, full) in sorted(
+    for unit, (count, gated, edges, loads, open_idle, gated_idle, internal, full, quiet) in sorted(
             table.items(), key=lambda item: -item[1][4] - item[1][5]):
         result.append([unit, count, gated, f"{100 * edges / full:.1f}%" if full else "-",
                        f"{100 * loads / edges:.1f}%" if edges else "-", mw(internal), mw(open_idle),
-                       mw(gated_idle)])
+                       mw(quiet), mw(gated_idle)])
     result.append(["all", sum(e[0] for e in table.values()), sum(e[1] for e in table.values()), "", "",
                    mw(sum(e[6] for e in table.values())), mw(sum(e[4] for e in table.values())),
-                   mw(sum(e[5] for e in table.values()))])
+                   mw(sum(e[8] for e in table.values())), mw(sum(e[5] for e in table.values()))])
     emit("Registers clocked without new data (TT; idle-cycle clock power is an estimate)",
          rst_table(["unit", "registers", "behind a gate", "clocked cycles", "cycles with a new Q",
-                    "register internal mW", "idle clock mW, ungated", "idle clock mW, gated"], result))
+                    "register internal mW", "idle clock mW, ungated", "of it, quiet registers",
+                    "idle clock mW, gated"], result))
 
 
 if __name__ == "__main__":
