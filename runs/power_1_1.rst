@@ -372,9 +372,10 @@ What was not measured
 - The power with no packets moving. Every locked run of the testbench holds a stretch without
   packets between the release of the resets and the first traffic (86.8 to 136.8 ns in the
   workload run, about 70 core cycles), and the ``ring`` run holds longer ones while it reads the
-  counters after its drains. Sign-off's power settings can take the activity from a window of a
-  run (``power.workload``, ``power.from_ns``, ``power.to_ns``), but no such run was made, so the
-  idle power is not known.
+  counters after its drains. Sign-off's ``[power]`` settings choose the run and a window of it
+  (``workload``, ``from_ns``, ``to_ns``), so a sign-off power run on such a window would measure
+  it, though the workload run's window is short and holds the handshakes that follow the resets.
+  No sign-off run was made for this record, so the idle power is not known.
 - Glitch power, since the activity comes from a simulation without cell delays.
 - The SRAMs at SS and FF: their views are typical only, and every SRAM figure is an estimate.
 - Each partition's own activity: all eight count with ``u_pair0``'s, although partitions 4 to 7

@@ -270,11 +270,12 @@ def read_placement(path, wanted):
                 if not line.rstrip().endswith(";"):
                     continue
                 found = component.search(pending)
+                if not found:
+                    raise Failure(f"{path}: component does not parse or is not placed: {pending.strip()[:120]}")
                 pending = ""
-                if found:
-                    name = unescape(found.group(1))
-                    if wanted(name):
-                        places[name] = (int(found.group(3)) / scale, int(found.group(4)) / scale)
+                name = unescape(found.group(1))
+                if wanted(name):
+                    places[name] = (int(found.group(3)) / scale, int(found.group(4)) / scale)
     if not inside:
         raise Failure(f"{path} has no COMPONENTS section")
     return places
