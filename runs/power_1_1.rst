@@ -307,11 +307,14 @@ The CCLK tree has 161 buffers and 8 gates (0.91 mW) and clocks 2,062 registers, 
 behind a gate; the VCLK tree has 57 buffers and 4 gates (0.52 mW) for 553 registers, 256 behind a
 gate; the RCLK tree 12 buffers (0.01 mW) for 146 registers.
 
-The first reading by names
---------------------------
+Reading by instance names
+-------------------------
+
+A first reading of the top's instances table by name prefix gave the figures in the first
+column. The names give the same sums; by connectivity some of them belong elsewhere:
 
 ==============================  ====================  ============================================
-first reading                   by names              by connectivity
+first reading                   by names, this run    by connectivity
 ==============================  ====================  ============================================
 SRAM views 95.5 mW              95.50 mW              confirmed, 23.8 to 24.0 mW a link
 ``rebuffer*`` 21.2 mW, ~13,500  13,462 cells, 21.18   corrected: taken for the spine's repeaters,
