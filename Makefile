@@ -116,7 +116,7 @@ scan-flush-catch: $(VAULT_PAIR_BUILD)/6_final.def
 # parasitics, in both modes at SS, TT and FF. The top is taken from its newest stage and its
 # wires are estimated until it is routed. FLAT_TOP and FLAT_PAIR may name sign-off's folders.
 FLAT_TOP_LAYOUT ?= $(firstword $(shell ls -t $(wildcard $(XBAR_BUILD)/6_final.def $(XBAR_BUILD)/6_final.odb \
-	$(XBAR_BUILD)/5_3_eco.odb $(XBAR_BUILD)/5_2_route.odb $(XBAR_BUILD)/5_1_grt.odb $(XBAR_BUILD)/4_cts.odb) 2>/dev/null))
+	$(XBAR_BUILD)/5_4_leakage.odb $(XBAR_BUILD)/5_3_eco.odb $(XBAR_BUILD)/5_2_route.odb $(XBAR_BUILD)/5_1_grt.odb $(XBAR_BUILD)/4_cts.odb) 2>/dev/null))
 FLAT_PAIR_SIGNOFF ?= $(wildcard build/signoff/vault_pair)
 FLAT_TOP_SIGNOFF ?= $(wildcard build/signoff/xbar)
 FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=4 FLAT_PAIR_SIGNOFF=$(FLAT_PAIR_SIGNOFF) \

@@ -18,7 +18,7 @@ VAULT_PAIR_LOGS := $(VAULT_PAIR_BUILD)/logs
 VAULT_PAIR_KEYS := $(VAULT_PAIR_BUILD)/keys
 
 .PHONY: vault_pair vault_pair-synth vault_pair-floorplan vault_pair-place vault_pair-clock \
-	vault_pair-grt vault_pair-route vault_pair-eco vault_pair-final vault_pair-gds \
+	vault_pair-grt vault_pair-route vault_pair-eco vault_pair-leakage vault_pair-final vault_pair-gds \
 	vault_pair-abstract vault_pair-views vault_pair-picture vault_pair-check vault_pair-early vault_pair-layout FORCE
 
 vault_pair: vault_pair-check vault_pair-layout vault_pair-scripts
@@ -30,6 +30,7 @@ vault_pair-clock: $(VAULT_PAIR_BUILD)/4_cts.odb
 vault_pair-grt: $(VAULT_PAIR_BUILD)/5_1_grt.odb
 vault_pair-route: $(VAULT_PAIR_BUILD)/5_2_route.odb
 vault_pair-eco: $(VAULT_PAIR_BUILD)/5_3_eco.odb
+vault_pair-leakage: $(VAULT_PAIR_BUILD)/5_4_leakage.odb
 vault_pair-final: $(VAULT_PAIR_BUILD)/6_final.def
 vault_pair-gds: $(VAULT_PAIR_BUILD)/6_final.gds
 vault_pair-abstract: $(VAULT_PAIR_BUILD)/vault_pair.lef
@@ -117,8 +118,16 @@ $(VAULT_PAIR_KEYS)/eco.key: $(VAULT_PAIR_BUILD)/5_2_route.odb $(VAULT_PAIR_SHIFT
 $(VAULT_PAIR_BUILD)/5_3_eco.odb: $(VAULT_PAIR_KEYS)/eco.key
 	$(call vault_pair_run,5_3_eco,$(LAYOUT) flow/vault_pair/eco.tcl)
 
+# Threshold recovery on the routed database
+$(VAULT_PAIR_KEYS)/leakage.key: $(VAULT_PAIR_BUILD)/5_3_eco.odb $(VAULT_PAIR_SHIFT_TABLES) $(VAULT_PAIR_SDC) \
+		$(VAULT_PAIR_LAYOUT_TCL) flow/lib/shift_pad.tcl flow/lib/vt_recover.tcl flow/vault_pair/leakage.tcl FORCE
+	$(vault_pair_key)
+
+$(VAULT_PAIR_BUILD)/5_4_leakage.odb: $(VAULT_PAIR_KEYS)/leakage.key
+	$(call vault_pair_run,5_4_leakage,$(LAYOUT) flow/vault_pair/leakage.tcl)
+
 # Filler, final layout, DEF and netlist
-$(VAULT_PAIR_KEYS)/final.key: $(VAULT_PAIR_BUILD)/5_3_eco.odb $(VAULT_PAIR_SDC) $(VAULT_PAIR_LAYOUT_TCL) \
+$(VAULT_PAIR_KEYS)/final.key: $(VAULT_PAIR_BUILD)/5_4_leakage.odb $(VAULT_PAIR_SDC) $(VAULT_PAIR_LAYOUT_TCL) \
 		flow/lib/keepouts.tcl flow/vault_pair/finish.tcl FORCE
 	$(vault_pair_key)
 

@@ -29,7 +29,7 @@ XBAR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_OUT=$(XBAR_BUILD) FLOW_THREADS=$(XB
 XBAR_LIB_TCL := flow/lib/kit.tcl flow/lib/setup.tcl flow/lib/report.tcl flow/xbar/setup.tcl
 XBAR_LAYOUT_INPUTS := $(XBAR_SDC) $(XBAR_LIB_TCL)
 
-.PHONY: xbar xbar-synth xbar-floorplan xbar-place xbar-clock xbar-grt xbar-route xbar-eco xbar-final xbar-gds \
+.PHONY: xbar xbar-synth xbar-floorplan xbar-place xbar-clock xbar-grt xbar-route xbar-eco xbar-leakage xbar-final xbar-gds \
 	xbar-picture xbar-check xbar-early xbar-layout
 
 xbar: xbar-check xbar-layout xbar-scripts
@@ -41,6 +41,7 @@ xbar-clock: $(XBAR_BUILD)/4_cts.odb
 xbar-grt: $(XBAR_BUILD)/5_1_grt.odb
 xbar-route: $(XBAR_BUILD)/5_2_route.odb
 xbar-eco: $(XBAR_BUILD)/5_3_eco.odb
+xbar-leakage: $(XBAR_BUILD)/5_4_leakage.odb
 xbar-final: $(XBAR_BUILD)/6_final.def
 xbar-gds: $(XBAR_BUILD)/6_final.gds
 xbar-picture: doc/img/xbar_place.png doc/img/xbar_route.png
@@ -127,8 +128,16 @@ $(XBAR_KEYS)/eco.key: $(XBAR_BUILD)/5_2_route.odb $(XBAR_SHIFT_TABLES) $(XBAR_WI
 $(XBAR_BUILD)/5_3_eco.odb: $(XBAR_KEYS)/eco.key
 	$(call xbar_run,5_3_eco,$(LAYOUT) flow/xbar/eco.tcl)
 
+# Threshold recovery on the routed database
+$(XBAR_KEYS)/leakage.key: $(XBAR_BUILD)/5_3_eco.odb $(XBAR_SHIFT_TABLES) $(XBAR_LAYOUT_INPUTS) flow/lib/clock.tcl \
+		flow/lib/shift_pad.tcl flow/lib/vt_recover.tcl flow/xbar/leakage.tcl FORCE
+	$(xbar_key)
+
+$(XBAR_BUILD)/5_4_leakage.odb: $(XBAR_KEYS)/leakage.key
+	$(call xbar_run,5_4_leakage,$(LAYOUT) flow/xbar/leakage.tcl)
+
 # Filler, final layout, DEF and netlist
-$(XBAR_KEYS)/final.key: $(XBAR_BUILD)/5_3_eco.odb $(XBAR_LAYOUT_INPUTS) flow/lib/clock.tcl flow/xbar/finish.tcl FORCE
+$(XBAR_KEYS)/final.key: $(XBAR_BUILD)/5_4_leakage.odb $(XBAR_LAYOUT_INPUTS) flow/lib/clock.tcl flow/xbar/finish.tcl FORCE
 	$(xbar_key)
 
 $(XBAR_BUILD)/6_final.def: $(XBAR_KEYS)/final.key

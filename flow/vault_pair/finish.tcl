@@ -6,7 +6,7 @@ source flow/lib/report.tcl
 source flow/lib/keepouts.tcl
 source flow/vault_pair/setup.tcl
 set ::clock_tree_built 1
-set database [flow_env FLOW_DATABASE $block_dir/5_3_eco.odb]
+set database [flow_env FLOW_DATABASE $block_dir/5_4_leakage.odb]
 flow_open_corners $database {SS FF}
 
 # Fill the rows, with fillers of each threshold since a row takes its neighbours' implant

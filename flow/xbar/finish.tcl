@@ -4,7 +4,7 @@ source flow/xbar/setup.tcl
 source flow/lib/clock.tcl
 source flow/lib/report.tcl
 set ::clock_tree_built 1
-xbar_open [flow_env FLOW_DATABASE $block_dir/5_3_eco.odb] {SS FF}
+xbar_open [flow_env FLOW_DATABASE $block_dir/5_4_leakage.odb] {SS FF}
 
 # Fill the rows, with fillers of each threshold since a row takes its neighbours' implant
 set fillers {}
