@@ -60,7 +60,7 @@ SIGNOFF_LEVELS := vault_pair xbar
 # The project's own checks, run after the sign-off of every level
 OWN_CHECKS := four-state scan-flush check-floorplan vault_pair-clock-check vault_pair-hold-share \
 	vault_pair-slvt-share xbar-clock-check xbar-hold-share xbar-slvt-share xbar-shift-check xbar-shift-window \
-	flat-timing
+	flat-timing power-targets
 
 # Build and sign off each level, then run the own checks, all of them even when one fails
 signoff:
@@ -147,7 +147,7 @@ flat-timing-catch: flat-parasitics
 	$(FLAT_ENV) FLAT_SDC_SHIFT=build/flat/cases/xbar_shift_cut.sdc FLAT_MODES=shift FLAT_CORNERS=FF \
 		FLAT_OUT_DIR=build/flat/cases/out scripts/expect_failure.sh "shift *FF *setup .*FAIL" scripts/flat_timing.sh
 
-.PHONY: power-breakdown power-breakdown-catch
+.PHONY: power-breakdown power-breakdown-catch power-targets power-targets-catch
 
 # Power by unit, group, threshold and activity from each level's sign-off power run. POWER_SIGNOFF
 # and POWER_BUILD may name another run's sign-off and layout folders.
@@ -176,3 +176,22 @@ power-breakdown-catch:
 		--signoff $(POWER_OUT)/cases/cut_activity --netlist $(POWER_BUILD)/vault_pair/6_final.v \
 		--def $(POWER_BUILD)/vault_pair/6_final.def --limits signoff/vault_pair.limits.toml \
 		--out $(POWER_OUT)/cases/out
+
+# Release 1.2's power targets against release 1.1's figures, from each level's sign-off power run
+POWER_TARGETS_ARGS = --xbar-netlist $(POWER_BUILD)/xbar/6_final.v --xbar-def $(POWER_BUILD)/xbar/6_final.def \
+	--vault_pair-signoff $(POWER_SIGNOFF)/vault_pair --vault_pair-netlist $(POWER_BUILD)/vault_pair/6_final.v \
+	--vault_pair-def $(POWER_BUILD)/vault_pair/6_final.def
+
+power-targets:
+	scripts/power_targets.py --xbar-signoff $(POWER_SIGNOFF)/xbar $(POWER_TARGETS_ARGS)
+
+# The targets must fail on a top whose logic draws ten times the power in sign-off's table
+power-targets-catch:
+	@rm -rf $(POWER_OUT)/target_cases && mkdir -p $(POWER_OUT)/target_cases/raised/power
+	ln -s $(abspath $(POWER_SIGNOFF)/xbar/activity) $(POWER_OUT)/target_cases/raised/activity
+	ln -s $(abspath $(POWER_SIGNOFF)/xbar/report.json) $(POWER_OUT)/target_cases/raised/report.json
+	ln -s $(abspath $(POWER_SIGNOFF)/xbar/power/power.tcl) $(POWER_OUT)/target_cases/raised/power/power.tcl
+	awk 'BEGIN { FS = OFS = "\t" } NR > 1 && $$2 !~ /^(fakeregfile|vault_pair$$)/ { for (i = 3; i <= 6; i++) $$i *= 10 } 1' \
+		$(POWER_SIGNOFF)/xbar/power/instances.tsv > $(POWER_OUT)/target_cases/raised/power/instances.tsv
+	scripts/expect_failure.sh "top logic power at TT, workload: .*FAIL" scripts/power_targets.py \
+		--xbar-signoff $(POWER_OUT)/target_cases/raised $(POWER_TARGETS_ARGS)

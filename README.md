@@ -95,6 +95,8 @@ verdict SIGNOFF PASS counts as signed off.
 | `make four-state-catch`, `make scan-flush-catch`, `make flat-timing-catch`, `make vault_pair-check-catch`, `make xbar-check-catch`, `make xbar-clock-check-catch`, `make vault_pair-share-catch`, `make xbar-share-catch`, `make xbar-shift-check-catch`, `make xbar-shift-window-catch` | each own check on a broken input, which it must fail |
 | `make power-breakdown` | power by unit, group, clock tree and threshold, the spine's activity and the idle clocking, from each level's sign-off power run (`POWER_SIGNOFF`, `POWER_BUILD` may name another run's folders); tables in `build/power/` |
 | `make power-breakdown-catch` | the breakdown on an activity file with a line cut short, which it must fail |
+| `make power-targets` | release 1.2's power targets against release 1.1's figures: the top's logic power at TT at least 20% lower, each partition's no higher, and each level's logic leakage at SS at least 25% lower, one line each (own check, in `OWN_CHECKS`) |
+| `make power-targets-catch` | the targets on a top whose logic draws ten times its power in the instances table, which they must fail |
 | `make model` | the protocol model (outside CI) |
 
 The own checks are listed in `OWN_CHECKS` in the Makefile. `make signoff` runs every step even
