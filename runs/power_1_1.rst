@@ -6,7 +6,8 @@ Sign-off of release 1.1 (commit 6a35021, runs vault_pair_12 and xbar_24) puts th
 (the limits' 2.0 mW for each of the sixteen 128x64 macros) and eight partitions at 26.2 mW each,
 of which 16.6 mW is the partition's own instances and 9.6 mW its adders (1.2 mW for each 64x64
 macro). This record splits those figures by unit, by cell group, by clock tree and by threshold,
-shows the activity behind the largest parts, and ranks what could be recovered.
+shows the activity behind the largest parts, ranks what could be recovered and gives the power
+with no packets moving.
 
 Every table comes from ``scripts/power_breakdown.py`` run on the release run's sign-off folders,
 final netlists and DEFs, with the sign-off outputs left as they were::
@@ -369,16 +370,109 @@ Ranked by the estimated saving at TT on this workload:
 
 These estimates overlap little, since each touches a different group, but none has been built.
 
+Power with no packets moving
+----------------------------
+
+The workload run holds no packet between the release of the resets (86.8 ns) and its first
+traffic (136.8 ns). Sign-off power runs ``vault_pair_idle`` and ``xbar_idle`` measured that window
+on the release layouts (runs vault_pair_12 and xbar_24), with configurations that include each
+level's own and set only ``[power]``::
+
+   signoff run signoff/vault_pair_idle.toml --only power -j 4 --out build/signoff/vault_pair_idle
+   signoff run signoff/xbar_idle.toml --only power -j 4 --out build/signoff/xbar_idle
+
+Each ran the gate-level simulation of the whole workload run and counted the activity from 86.8 to
+136.8 ns, 50.0 ns or 70.5 core cycles (46.9 link, 62.5 vault and 5 ring cycles). Both passed
+(``activity is counted from 86.8 to 136.8 ns of the run's 5496.76``), in 6 and 8 minutes. The top's
+configuration counts each partition at the partition's own window power (12.904 mW), since its
+default is the partition's workload run. The tables come from ``scripts/power_breakdown.py`` on
+these folders.
+
+No data net moves in the window. The top's switching power is 2.545 mW, of which 2.535 mW is in
+the clock trees, and the registers load a new value in at most 0.4% of their cycles (in the ring
+node and the links' receive sides). Every cycle is then alike, so the 70 core cycles are enough
+for the core, link and vault clocks; the ring clock's 0.07 mW rests on 5 cycles. The window starts
+41 ps after the resets' release.
+
+=====================================  ==============  ==============  ===============  ===============
+figure (mW, TT)                        top, workload   top, idle       partition,       partition, idle
+                                                                       workload
+=====================================  ==============  ==============  ===============  ===============
+own logic (instances less SRAM views)  66.82           11.13           5.97             2.27
+SRAM views (estimate)                  95.50           2.06            10.64            1.03
+SRAM adders of the limits              32.00           32.00           9.60             9.60
+eight partitions                       209.62          103.23
+total (``power_mw``)                   403.94          148.42          26.20            12.90
+=====================================  ==============  ==============  ===============  ===============
+
+The adders are a fixed figure a macro, whatever the SRAM does, so 108.8 mW of the idle 148.4 mW is the
+limits' figure. Without them the crossbar draws 39.6 mW with no packets moving (13.19 mW in the
+top's instances and 3.30 mW in each partition's), against 295.1 mW on the workload. Sign-off's
+state-dependent leakage is 2.586 mW at the top and 1.147 mW in the partition, a little above the
+workload's 2.403 and 1.114 mW.
+
+By cell group (mW):
+
+==============================  ======  =========
+group                           top     partition
+==============================  ======  =========
+registers and latches           5.399   1.207
+clock-tree buffers and muxes    5.266   0.962
+clock gates                     0.068   0.020
+SRAM views (leakage only)       2.062   1.031
+data buffers and delay cells    0.257   0.013
+combinational                   0.139   0.072
+all                             13.192  3.304
+==============================  ======  =========
+
+Clock trees, buffers, muxes and gates (mW):
+
+============  ==================  ===============
+tree          idle                workload
+============  ==================  ===============
+CCLK (top)    1.92                5.46
+LCLK0-3       0.55 to 0.65 each,  3.96 together
+              2.38 together
+VCLK0-7       0.08 to 0.15 each,  1.91 together
+              0.94 together
+RCLK (top)    0.07                0.07
+SCLK          0.02                0.02
+CCLK (pair)   0.59                0.91
+VCLK (pair)   0.39                0.52
+RCLK (pair)   0.01                0.01
+============  ==================  ===============
+
+The clock gates stay shut, so the gated subtrees are still: the top's trees draw 5.33 mW against
+11.42 mW on the workload, the partition's 0.98 mW against 1.44 mW. What is left is the ungated
+registers' clock pins: nearly all of the registers' 5.40 mW at the top (0.68 to 0.74 mW in each
+link's receive side, 0.30 to 0.32 mW in each read side, 0.49 mW in the allocator and 0.12 mW in
+each CRC check) and 1.19 mW in each partition (0.35 mW in each port's write side and 0.23 mW in
+each read side). These registers and the trees that feed them hold most of the logic's idle power.
+
+Figures for release 1.2's targets
+---------------------------------
+
+Release 1.2's power targets are judged against this run by ``make power-targets``
+(``scripts/power_targets.py``), which holds the figures below as constants. Logic power is the
+instances table's sum less the SRAM views, and leakage at SS is the Liberty rule of the previous
+section summed over the logic's cells.
+
+=======================================  ========  =========  ============================
+figure                                   top       partition  release 1.2's bound
+=======================================  ========  =========  ============================
+logic power at TT, workload (mW)         66.817    5.966      top 20% lower, partition no
+                                                              higher
+logic leakage at SS (uW)                 3,345.26  754.17     25% lower at each level
+=======================================  ========  =========  ============================
+
+On release 1.1's own folders the check fails three of the four targets, as it must (a change of
+0.0% on each), and passes the partition's logic power, which equals its bound.
+
 What was not measured
 ---------------------
 
-- The power with no packets moving. Every locked run of the testbench holds a stretch without
-  packets between the release of the resets and the first traffic (86.8 to 136.8 ns in the
-  workload run, about 70 core cycles), and the ``ring`` run holds longer ones while it reads the
-  counters after its drains. Sign-off's ``[power]`` settings choose the run and a window of it
-  (``workload``, ``from_ns``, ``to_ns``), so a sign-off power run on such a window would measure
-  it, though the workload run's window is short and holds the handshakes that follow the resets.
-  No sign-off run was made for this record, so the idle power is not known.
+- Longer stretches without packets, such as those of the ``ring`` run while it reads the
+  counters after its drains: only the workload run's 70 core cycles after the resets were measured.
 - Glitch power, since the activity comes from a simulation without cell delays.
 - The SRAMs at SS and FF: their views are typical only, and every SRAM figure is an estimate.
 - Each partition's own activity: all eight count with ``u_pair0``'s, although partitions 4 to 7
