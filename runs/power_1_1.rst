@@ -374,25 +374,37 @@ Power with no packets moving
 ----------------------------
 
 The workload run holds no packet between the release of the resets (86.8 ns) and its first
-traffic (136.8 ns). Sign-off power runs ``vault_pair_idle`` and ``xbar_idle`` measured that window
-on the release layouts (runs vault_pair_12 and xbar_24), with configurations that include each
-level's own and set only ``[power]``::
+traffic (136.8 ns), and the ``ring`` run none while its ring reads every counter after the first
+drain (998.6 to 15,998.6 ns). Two pairs of sign-off power runs measured these windows on the
+release layouts (runs vault_pair_12 and xbar_24), with configurations that include each level's
+own and set only ``[power]``::
 
    signoff run signoff/vault_pair_idle.toml --only power -j 4 --out build/signoff/vault_pair_idle
    signoff run signoff/xbar_idle.toml --only power -j 4 --out build/signoff/xbar_idle
+   signoff run signoff/vault_pair_idle_ring.toml --only power -j 4 --out build/signoff/vault_pair_idle_ring
+   signoff run signoff/xbar_idle_ring.toml --only power -j 4 --out build/signoff/xbar_idle_ring
 
-Each ran the gate-level simulation of the whole workload run and counted the activity from 86.8 to
-136.8 ns, 50.0 ns or 70.5 core cycles (46.9 link, 62.5 vault and 5 ring cycles). Both passed
-(``activity is counted from 86.8 to 136.8 ns of the run's 5496.76``), in 6 and 8 minutes. The top's
-configuration counts each partition at the partition's own window power (12.904 mW), since its
-default is the partition's workload run. The tables come from ``scripts/power_breakdown.py`` on
-these folders.
+=====================================  ==================  ==================  ============================
+runs                                   bench run           window              length
+=====================================  ==================  ==================  ============================
+``vault_pair_idle``, ``xbar_idle``     workload, seed 1    86.8 to 136.8 ns    50.0 ns, 70.5 core cycles
+                                                                               (46.9 link, 62.5 vault and
+                                                                               5 ring cycles)
+``vault_pair_idle_ring``,              ring, seed 12       1,100 to 15,900 ns  14.8 us, 20,874 core cycles
+``xbar_idle_ring``                                                             (1,480 ring cycles)
+=====================================  ==================  ==================  ============================
 
-No data net moves in the window. The top's switching power is 2.545 mW, of which 2.535 mW is in
-the clock trees, and the registers load a new value in at most 0.4% of their cycles (in the ring
-node and the links' receive sides). Every cycle is then alike, so the 70 core cycles are enough
-for the core, link and vault clocks; the ring clock's 0.07 mW rests on 5 cycles. The window starts
-41 ps after the resets' release.
+Each ran the gate-level simulation of the whole bench run and passed with the window noted
+(``activity is counted from 86.8 to 136.8 ns of the run's 5496.76``). The partition's runs took 6
+and 11 minutes, the top's 8 and 9. The top's configurations count each partition at its own power
+over the same window (12.904 and 12.906 mW), since the default is the partition's workload run.
+The tables below come from ``scripts/power_breakdown.py`` on the workload window's folders.
+
+No data net moves in the workload's window. The top's switching power is 2.545 mW, of which
+2.535 mW is in the clock trees, and the registers load a new value in at most 0.4% of their
+cycles (in the ring node and the links' receive sides). Every cycle is then alike, and the ring
+run's 14.8 us give the same figures, so the 70 core cycles (and 5 ring cycles) that start 41 ps
+after the resets' release are long enough.
 
 =====================================  ==============  ==============  ===============  ===============
 figure (mW, TT)                        top, workload   top, idle       partition,       partition, idle
@@ -405,8 +417,12 @@ eight partitions                       209.62          103.23
 total (``power_mw``)                   403.94          148.42          26.20            12.90
 =====================================  ==============  ==============  ===============  ===============
 
-The adders are a fixed figure a macro, whatever the SRAM does, so 108.8 mW of the idle 148.4 mW is the
-limits' figure. Without them the crossbar draws 39.6 mW with no packets moving (13.19 mW in the
+The ring run's window gives the same total, 148.42 mW: 13.17 mW in the top's instances (11.11 mW
+of logic) and 12.906 mW a partition (2.28 mW of logic), within 0.02 mW of the short window at
+every level.
+
+The adders are a fixed figure a macro, whatever the SRAM does, so 108.8 mW of the idle 148.4 mW
+is the limits' figure. Without them the crossbar draws 39.6 mW with no packets moving (13.19 mW in the
 top's instances and 3.30 mW in each partition's), against 295.1 mW on the workload. Sign-off's
 state-dependent leakage is 2.586 mW at the top and 1.147 mW in the partition, a little above the
 workload's 2.403 and 1.114 mW.
@@ -471,8 +487,6 @@ On release 1.1's own folders the check fails three of the four targets, as it mu
 What was not measured
 ---------------------
 
-- Longer stretches without packets, such as those of the ``ring`` run while it reads the
-  counters after its drains: only the workload run's 70 core cycles after the resets were measured.
 - Glitch power, since the activity comes from a simulation without cell delays.
 - The SRAMs at SS and FF: their views are typical only, and every SRAM figure is an estimate.
 - Each partition's own activity: all eight count with ``u_pair0``'s, although partitions 4 to 7
