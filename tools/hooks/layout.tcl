@@ -2,12 +2,16 @@
 
 # Repair setup and hold on a routed layout, reroute what changed and write the router's
 # violations to a report
-proc flow_repair_routed {setup_margin hold_margin rules drc_report {route_seconds 0}} {
+proc flow_repair_routed {setup_margin hold_margin rules drc_report {route_seconds 0} {every_gain 0}} {
     set route_args [list -output_drc $drc_report]
     if {$route_seconds > 0} {
         lappend route_args -droute_time_limit $route_seconds
     }
-    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    set options {}
+    if {$every_gain} {
+        lappend options -all_gains
+    }
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin {*}$options \
         -extract_args [list -ext_model_file $rules] -route_args $route_args
 }
 
