@@ -118,11 +118,14 @@ flow_skip_noise_cures
 
 # The rounds' routing is held to 30 minutes in all: on the top each round reroutes for 3 to 5
 # minutes, and unbounded rounds ran past 45 minutes for a few picoseconds.
+# Rounds run for any gain. Otherwise the repair stops while setup is far from its target: on the
+# routed top of the threshold trials the spine's nets into u_pair7 stood at -95 ps after the first
+# round and the repair ended there, where rounds for any gain reached +11.4 ps in nine rounds.
 # The setup margin covers the sign-off extraction's reading of the spine's nets into the
 # partitions: on run xbar_23, timed here at SS on the sign-off's parasitics and on this
 # extraction, setup endpoints read up to 7.5 ps worse there (u_pair7/spine_data[587], which
 # failed sign-off by 0.5 ps with 7.1 ps here), though 1.3 ps better on the mean.
-flow_repair_routed 10 6 $rules $report_dir/${stage}_drc.rpt 1800
+flow_repair_routed 10 6 $rules $report_dir/${stage}_drc.rpt 1800 1
 set_dont_use $kit_dont_use
 write_db $block_dir/$stage.odb
 
