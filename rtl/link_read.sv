@@ -21,13 +21,13 @@ module link_read
   output logic [2:0]           request_beats,
   input  logic                 grant,
 
-  output logic [BEAT_BITS-1:0] lane_data,
+  output logic [BEAT_BITS-1:0] lane_west_data,
+  output logic [BEAT_BITS-1:0] lane_east_data,
   output logic                 lane_head,
   output logic                 lane_tail,
   output logic                 lane_full,
   output logic                 lane_error,
-  output logic [PORTS-1:0]     lane_dest,
-  output logic                 lane_active
+  output logic [PORTS-1:0]     lane_dest
 );
 
   logic                 run_last;
@@ -83,7 +83,12 @@ module link_read
 
   logic                 read_clk;
   logic [BEAT_BITS-1:0] read_data;
-  logic                 lane_clk;
+  logic                 request_west;
+  logic                 request_east;
+  logic                 stream_west;
+  logic                 stream_east;
+  logic                 west_clk;
+  logic                 east_clk;
 
   logic [7:0]           freed_binary;
   logic [7:0]           freed_next;
@@ -292,28 +297,24 @@ module link_read
   always_ff @(posedge clk) begin
     if (rst) begin
       lane_dest <= '0;
-      lane_active <= 1'b0;
       lane_head <= 1'b0;
       lane_tail <= 1'b0;
       lane_full <= 1'b0;
       lane_error <= 1'b0;
     end else if (grant) begin
       lane_dest <= request_onehot;
-      lane_active <= 1'b1;
       lane_head <= 1'b1;
       lane_tail <= (request_beats == 3'd1);
       lane_full <= ~((request_beats == 3'd1) & request_length[0]);
       lane_error <= request_error;
     end else if (body_left != 3'd0) begin
       lane_dest <= stream_dest;
-      lane_active <= 1'b1;
       lane_head <= 1'b0;
       lane_tail <= (body_left == 3'd1);
       lane_full <= ~((body_left == 3'd1) & stream_odd);
       lane_error <= stream_error;
     end else begin
       lane_dest <= '0;
-      lane_active <= 1'b0;
       lane_head <= 1'b0;
       lane_tail <= 1'b0;
       lane_full <= 1'b0;
@@ -321,17 +322,35 @@ module link_read
     end
   end
 
-  // Load the lane with each fresh header and body beat; a header that waits for its grant stays
-  // in the lane register, which the partitions ignore while no destination bit is set
-  clock_gate u_lane_gate (
+  // Find the spine half that holds the destination
+  assign request_west = |request_onehot[PORTS/2-1:0];
+  assign request_east = |request_onehot[PORTS-1:PORTS/2];
+  assign stream_west = |stream_dest[PORTS/2-1:0];
+  assign stream_east = |stream_dest[PORTS-1:PORTS/2];
+
+  // Load each fresh header and body beat into the copy that drives its own half of the spine.
+  // The other half's wires hold their last beat, which its partitions ignore while no
+  // destination bit is set. A header that waits for its grant stays in its copy.
+  clock_gate u_west_gate (
     .clk     (clk),
-    .en      (request_fresh | (body_left != 3'd0) | rst),
+    .en      ((request_fresh & request_west) | ((body_left != 3'd0) & stream_west) | rst),
     .test_en (test_en),
-    .gclk    (lane_clk)
+    .gclk    (west_clk)
   );
 
-  always_ff @(posedge lane_clk) begin
-    lane_data <= read_data;
+  always_ff @(posedge west_clk) begin
+    lane_west_data <= read_data;
+  end
+
+  clock_gate u_east_gate (
+    .clk     (clk),
+    .en      ((request_fresh & request_east) | ((body_left != 3'd0) & stream_east) | rst),
+    .test_en (test_en),
+    .gclk    (east_clk)
+  );
+
+  always_ff @(posedge east_clk) begin
+    lane_east_data <= read_data;
   end
 
   // Free each beat as it is launched
@@ -371,7 +390,7 @@ module link_read
 
   property p_fixed_read_latency;
     @(posedge clk) disable iff (rst !== 1'b0)
-      (lane_active && launch_fixed) |-> (launch_pointer == $past(issued_pointer, 2));
+      ((lane_dest != '0) && launch_fixed) |-> (launch_pointer == $past(issued_pointer, 2));
   endproperty
   a_fixed_read_latency: assert property (p_fixed_read_latency);
 

@@ -13,7 +13,6 @@ module spine_lane
   input  logic                 in_full,
   input  logic                 in_error,
   input  logic [PORTS/2-1:0]  in_dest,
-  input  logic                 in_active,
 
   output logic [BEAT_BITS-1:0] out_data,
   output logic                 out_head,
@@ -42,10 +41,10 @@ module spine_lane
     end
   end
 
-  // Register the beat only when the lane carries one
+  // Register the beat only when it goes to an eastern partition
   clock_gate u_data_gate (
     .clk     (clk),
-    .en      (in_active | rst),
+    .en      ((in_dest != '0) | rst),
     .test_en (test_en),
     .gclk    (data_clk)
   );

@@ -145,13 +145,13 @@ module xbar
   logic [LINKS*3-1:0]         request_beats;
   logic [LINKS-1:0]           grant;
 
-  logic [LINKS*BEAT_BITS-1:0] lane_data;
+  logic [LINKS*BEAT_BITS-1:0] lane_west_data;
+  logic [LINKS*BEAT_BITS-1:0] lane_east_data;
   logic [LINKS-1:0]           lane_head;
   logic [LINKS-1:0]           lane_tail;
   logic [LINKS-1:0]           lane_full;
   logic [LINKS-1:0]           lane_error;
   logic [LINKS*PORTS-1:0]     lane_dest;
-  logic [LINKS-1:0]           lane_active;
 
   logic [LINKS*BEAT_BITS-1:0] west_data;
   logic [LINKS-1:0]           west_head;
@@ -408,13 +408,13 @@ module xbar
     .request_dest     (request_dest[0*PORTS +: PORTS]),
     .request_beats    (request_beats[0*3 +: 3]),
     .grant            (grant[0]),
-    .lane_data        (lane_data[0*BEAT_BITS +: BEAT_BITS]),
+    .lane_west_data   (lane_west_data[0*BEAT_BITS +: BEAT_BITS]),
+    .lane_east_data   (lane_east_data[0*BEAT_BITS +: BEAT_BITS]),
     .lane_head        (lane_head[0]),
     .lane_tail        (lane_tail[0]),
     .lane_full        (lane_full[0]),
     .lane_error       (lane_error[0]),
     .lane_dest        (lane_dest[0*PORTS +: PORTS]),
-    .lane_active      (lane_active[0]),
     .counter_req      (counter_req[2*0 +: 2]),
     .counter_write    (counter_write),
     .counter_ack      (counter_ack[2*0 +: 2]),
@@ -434,13 +434,13 @@ module xbar
     .request_dest     (request_dest[1*PORTS +: PORTS]),
     .request_beats    (request_beats[1*3 +: 3]),
     .grant            (grant[1]),
-    .lane_data        (lane_data[1*BEAT_BITS +: BEAT_BITS]),
+    .lane_west_data   (lane_west_data[1*BEAT_BITS +: BEAT_BITS]),
+    .lane_east_data   (lane_east_data[1*BEAT_BITS +: BEAT_BITS]),
     .lane_head        (lane_head[1]),
     .lane_tail        (lane_tail[1]),
     .lane_full        (lane_full[1]),
     .lane_error       (lane_error[1]),
     .lane_dest        (lane_dest[1*PORTS +: PORTS]),
-    .lane_active      (lane_active[1]),
     .counter_req      (counter_req[2*1 +: 2]),
     .counter_write    (counter_write),
     .counter_ack      (counter_ack[2*1 +: 2]),
@@ -460,13 +460,13 @@ module xbar
     .request_dest     (request_dest[2*PORTS +: PORTS]),
     .request_beats    (request_beats[2*3 +: 3]),
     .grant            (grant[2]),
-    .lane_data        (lane_data[2*BEAT_BITS +: BEAT_BITS]),
+    .lane_west_data   (lane_west_data[2*BEAT_BITS +: BEAT_BITS]),
+    .lane_east_data   (lane_east_data[2*BEAT_BITS +: BEAT_BITS]),
     .lane_head        (lane_head[2]),
     .lane_tail        (lane_tail[2]),
     .lane_full        (lane_full[2]),
     .lane_error       (lane_error[2]),
     .lane_dest        (lane_dest[2*PORTS +: PORTS]),
-    .lane_active      (lane_active[2]),
     .counter_req      (counter_req[2*2 +: 2]),
     .counter_write    (counter_write),
     .counter_ack      (counter_ack[2*2 +: 2]),
@@ -486,13 +486,13 @@ module xbar
     .request_dest     (request_dest[3*PORTS +: PORTS]),
     .request_beats    (request_beats[3*3 +: 3]),
     .grant            (grant[3]),
-    .lane_data        (lane_data[3*BEAT_BITS +: BEAT_BITS]),
+    .lane_west_data   (lane_west_data[3*BEAT_BITS +: BEAT_BITS]),
+    .lane_east_data   (lane_east_data[3*BEAT_BITS +: BEAT_BITS]),
     .lane_head        (lane_head[3]),
     .lane_tail        (lane_tail[3]),
     .lane_full        (lane_full[3]),
     .lane_error       (lane_error[3]),
     .lane_dest        (lane_dest[3*PORTS +: PORTS]),
-    .lane_active      (lane_active[3]),
     .counter_req      (counter_req[2*3 +: 2]),
     .counter_write    (counter_write),
     .counter_ack      (counter_ack[2*3 +: 2]),
@@ -515,13 +515,13 @@ module xbar
     .clk              (core_clk),
     .rst              (core_rst),
     .test_en          (scan_en),
-    .lane_data        (lane_data),
+    .lane_west_data   (lane_west_data),
+    .lane_east_data   (lane_east_data),
     .lane_head        (lane_head),
     .lane_tail        (lane_tail),
     .lane_full        (lane_full),
     .lane_error       (lane_error),
     .lane_dest        (lane_dest),
-    .lane_active      (lane_active),
     .west_data        (west_data),
     .west_head        (west_head),
     .west_tail        (west_tail),
