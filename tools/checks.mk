@@ -13,3 +13,10 @@ export SCAN_SIM = poppy sim --threads 1 -nospecify +incdir+$$include -f $$list -
 
 # Netlist and chain trace of a final netlist or a placed layout
 export SCAN_NETLIST = laypnr -no_splash -exit
+
+# Two-state build and run of the testbench with release 1.1's spine beside the design. Every
+# register starts at 0, so that both copies start alike.
+export SPINE_COMPARE_BUILD = poppy verilate --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	-Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial 0 --x-assign 0 \
+	--build-jobs 2 --Mdir $$work/obj --binary --top-module xbar_tb -o bench -Irtl -f $$list
+export SPINE_COMPARE_RUN = timeout 600 $$work/obj/bench
