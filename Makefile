@@ -87,7 +87,7 @@ own-checks-catch:
 clean:
 	rm -rf build/*
 
-.PHONY: four-state four-state-catch scan-flush scan-flush-catch
+.PHONY: four-state four-state-catch scan-flush scan-flush-catch spine-compare spine-compare-catch
 
 # Four-state reset check of both levels. FOUR_STATE_CASE swaps in a broken copy from tests/cases.
 four-state:
@@ -98,6 +98,16 @@ four-state:
 four-state-catch:
 	scripts/expect_failure.sh "is unknown" \
 		$(MAKE) --no-print-directory four-state FOUR_STATE_CASE=four_state_vault_valid FOUR_STATE_SEEDS=1
+
+# Every bench run with release 1.1's spine beside the design: ports equal at every clock edge, and
+# each partition's lane data equal wherever its destination bits are set
+spine-compare:
+	scripts/spine_compare.sh
+
+# The comparison must fail on a copy of the link read side that loads western headers into the
+# east copy
+spine-compare-catch:
+	SPINE_COMPARE_FAULT=1 scripts/expect_failure.sh "beat differs" scripts/spine_compare.sh
 
 # Scan shift through every chain of each level's final netlist; the top's chains pass through
 # the partition's, so the partition goes first
