@@ -296,10 +296,11 @@ module link_read
     end
   end
 
-  // Clock the stream's sideband only while a request waits, since a grant needs one
+  // Clock the stream's sideband only while the link requests a port, since the allocator
+  // grants only a request
   clock_gate u_stream_gate (
     .clk     (clk),
-    .en      (request_valid | rst),
+    .en      ((request_dest != '0) | rst),
     .test_en (test_en),
     .gclk    (stream_clk)
   );
