@@ -36,3 +36,32 @@ equivalence-xbar:
 # The check must fail on a copy of the partition's netlist with inverters made buffers
 equivalence-catch:
 	scripts/expect_failure.sh "not proven" $(MAKE) --no-print-directory equivalence-vault_pair EQ_FAULT=1
+
+# The top's RTL against an earlier commit's (tools/equivalence_base.sh), on four threads
+XBAR_EQ_RESETS := crst_n $(foreach link,0 1 2 3,lrst$(link)_n) $(foreach pair,0 1 2 3 4 5 6 7,vrst$(pair)_n) rrst_n
+XBAR_EQ_CLOCKS := cclk lclk0 lclk1 lclk2 lclk3 $(foreach pair,0 1 2 3 4 5 6 7,vclk$(pair)) rclk sclk
+SPINE_EQ_PROOF_FILES := tests/spine_compare/proof/vault_pair.sv tests/spine_compare/proof/input_buffer.sv
+
+.PHONY: equivalence-release equivalence-gates equivalence-gates-catch
+
+# Against release 1.1 from the end of a reset of every domain. Each partition sees its lanes
+# masked by its destination bits, and the input buffers return lengths of 1 to 9 flits only.
+equivalence-release:
+	@PLATFORM_DIR=$(PLATFORM_DIR) EQ_BASE=6a35021 EQ_PROOF_FILES="$(SPINE_EQ_PROOF_FILES)" \
+		EQ_BLACKBOX=vault_pair_core EQ_MODE=reset EQ_RESETS="$(XBAR_EQ_RESETS)" EQ_RESET_CYCLES=8 \
+		EQ_MACROS=fakeregfile_128x64 EQ_SDC=constraints/xbar_func.sdc EQ_CLOCKS="$(XBAR_EQ_CLOCKS)" \
+		EQ_THREADS=$(EQUIVALENCE_THREADS) EQ_BUDGET=$(EQUIVALENCE_BUDGET) \
+		tools/equivalence_base.sh release
+
+# The link read side's request and stream clock gates against the commit before them, with the
+# partitions as boxes and each added clock gate taken as the enable of its flip-flops
+equivalence-gates:
+	@PLATFORM_DIR=$(PLATFORM_DIR) EQ_BASE=4881e4c EQ_PROOF_FILES= EQ_BLACKBOX=vault_pair EQ_MODE=replace \
+		EQ_CLOCK_GATES=as_enables \
+		EQ_MACROS=fakeregfile_128x64 EQ_SDC=constraints/xbar_func.sdc EQ_CLOCKS="$(XBAR_EQ_CLOCKS)" \
+		EQ_THREADS=$(EQUIVALENCE_THREADS) EQ_BUDGET=$(EQUIVALENCE_BUDGET) \
+		tools/equivalence_base.sh gates
+
+# The check must fail on a copy of the candidate with inverters made buffers
+equivalence-gates-catch:
+	scripts/expect_failure.sh "not proven" $(MAKE) --no-print-directory equivalence-gates EQ_FAULT=1
