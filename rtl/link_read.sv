@@ -21,8 +21,7 @@ module link_read
   output logic [2:0]           request_beats,
   input  logic                 grant,
 
-  output logic [BEAT_BITS-1:0] lane_west_data,
-  output logic [BEAT_BITS-1:0] lane_east_data,
+  output logic [BEAT_BITS-1:0] lane_data,
   output logic                 lane_head,
   output logic                 lane_tail,
   output logic                 lane_full,
@@ -74,23 +73,16 @@ module link_read
   logic [7:0]           new_header_pointer;
   logic [7:0]           request_available;
   logic                 request_whole;
-  logic                 request_clk;
 
   logic [2:0]           body_left;
   logic [PORTS-1:0]     stream_dest;
   logic                 stream_error;
   logic                 stream_odd;
-  logic                 stream_clk;
   logic                 launch;
 
   logic                 read_clk;
   logic [BEAT_BITS-1:0] read_data;
-  logic                 request_west;
-  logic                 request_east;
-  logic                 stream_west;
-  logic                 stream_east;
-  logic                 west_clk;
-  logic                 east_clk;
+  logic                 lane_clk;
 
   logic [7:0]           freed_binary;
   logic [7:0]           freed_next;
@@ -252,16 +244,7 @@ module link_read
     end
   end
 
-  // Clock the request on every header that leaves the buffer. The gate leaves out the grant,
-  // which arrives late from the allocator, so the load still selects.
-  clock_gate u_request_gate (
-    .clk     (clk),
-    .en      (output_header | rst),
-    .test_en (test_en),
-    .gclk    (request_clk)
-  );
-
-  always_ff @(posedge request_clk) begin
+  always_ff @(posedge clk) begin
     if (load) begin
       request_pointer <= issued_pointer;
       request_length <= new_length;
@@ -296,16 +279,7 @@ module link_read
     end
   end
 
-  // Clock the stream's sideband only while the link requests a port, since the allocator
-  // grants only a request
-  clock_gate u_stream_gate (
-    .clk     (clk),
-    .en      ((request_dest != '0) | rst),
-    .test_en (test_en),
-    .gclk    (stream_clk)
-  );
-
-  always_ff @(posedge stream_clk) begin
+  always_ff @(posedge clk) begin
     if (grant) begin
       stream_dest <= request_onehot;
       stream_error <= request_error;
@@ -342,35 +316,17 @@ module link_read
     end
   end
 
-  // Find the spine half that holds the destination
-  assign request_west = |request_onehot[PORTS/2-1:0];
-  assign request_east = |request_onehot[PORTS-1:PORTS/2];
-  assign stream_west = |stream_dest[PORTS/2-1:0];
-  assign stream_east = |stream_dest[PORTS-1:PORTS/2];
-
-  // Load each fresh header and body beat into the copy that drives its own half of the spine.
-  // The other half's wires hold their last beat, which its partitions ignore while no
-  // destination bit is set. A header that waits for its grant stays in its copy.
-  clock_gate u_west_gate (
+  // Load the lane with each fresh header and body beat; a header that waits for its grant stays
+  // in the lane register, which the partitions ignore while no destination bit is set
+  clock_gate u_lane_gate (
     .clk     (clk),
-    .en      ((request_fresh & request_west) | ((body_left != 3'd0) & stream_west) | rst),
+    .en      (request_fresh | (body_left != 3'd0) | rst),
     .test_en (test_en),
-    .gclk    (west_clk)
+    .gclk    (lane_clk)
   );
 
-  always_ff @(posedge west_clk) begin
-    lane_west_data <= read_data;
-  end
-
-  clock_gate u_east_gate (
-    .clk     (clk),
-    .en      ((request_fresh & request_east) | ((body_left != 3'd0) & stream_east) | rst),
-    .test_en (test_en),
-    .gclk    (east_clk)
-  );
-
-  always_ff @(posedge east_clk) begin
-    lane_east_data <= read_data;
+  always_ff @(posedge lane_clk) begin
+    lane_data <= read_data;
   end
 
   // Free each beat as it is launched

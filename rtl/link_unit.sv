@@ -18,8 +18,7 @@ module link_unit
   output logic [2:0]           request_beats,
   input  logic                 grant,
 
-  output logic [BEAT_BITS-1:0] lane_west_data,
-  output logic [BEAT_BITS-1:0] lane_east_data,
+  output logic [BEAT_BITS-1:0] lane_data,
   output logic                 lane_head,
   output logic                 lane_tail,
   output logic                 lane_full,
@@ -125,27 +124,26 @@ module link_unit
 
   // Read and launch on the core clock
   link_read u_read (
-    .clk            (cclk),
-    .rst            (crst),
-    .test_en        (test_en),
-    .run            (core_run),
-    .clear          (core_clear),
-    .flush_done     (core_flush_done),
-    .visible_gray   (visible_gray),
-    .freed_gray     (freed_gray),
-    .buffer_ren     (buffer_ren),
-    .buffer_raddr   (buffer_raddr),
-    .buffer_rdata   (buffer_rdata),
-    .request_dest   (request_dest),
-    .request_beats  (request_beats),
-    .grant          (grant),
-    .lane_west_data (lane_west_data),
-    .lane_east_data (lane_east_data),
-    .lane_head      (lane_head),
-    .lane_tail      (lane_tail),
-    .lane_full      (lane_full),
-    .lane_error     (lane_error),
-    .lane_dest      (lane_dest)
+    .clk           (cclk),
+    .rst           (crst),
+    .test_en       (test_en),
+    .run           (core_run),
+    .clear         (core_clear),
+    .flush_done    (core_flush_done),
+    .visible_gray  (visible_gray),
+    .freed_gray    (freed_gray),
+    .buffer_ren    (buffer_ren),
+    .buffer_raddr  (buffer_raddr),
+    .buffer_rdata  (buffer_rdata),
+    .request_dest  (request_dest),
+    .request_beats (request_beats),
+    .grant         (grant),
+    .lane_data     (lane_data),
+    .lane_head     (lane_head),
+    .lane_tail     (lane_tail),
+    .lane_full     (lane_full),
+    .lane_error    (lane_error),
+    .lane_dest     (lane_dest)
   );
 
 endmodule

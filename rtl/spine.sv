@@ -7,8 +7,7 @@ module spine
   input  logic                       rst,
   input  logic                       test_en,
 
-  input  logic [LINKS*BEAT_BITS-1:0] lane_west_data,
-  input  logic [LINKS*BEAT_BITS-1:0] lane_east_data,
+  input  logic [LINKS*BEAT_BITS-1:0] lane_data,
   input  logic [LINKS-1:0]           lane_head,
   input  logic [LINKS-1:0]           lane_tail,
   input  logic [LINKS-1:0]           lane_full,
@@ -35,23 +34,22 @@ module spine
 
   logic [LINKS*PORTS/2-1:0] middle_dest;
 
-  // Feed the western partitions from the west launch registers. A partition needs only that its
+  // Feed the western partitions from the launch registers. A partition needs only that its
   // four lanes arrive alike, so the western half takes the lanes one cycle earlier and the
   // lanes cross the west half of the die once, not out to the middle and back.
-  assign west_data = lane_west_data;
+  assign west_data = lane_data;
   assign west_head = lane_head;
   assign west_tail = lane_tail;
   assign west_full = lane_full;
   assign west_error = lane_error;
 
-  // Register every lane's east launch copy once more for the eastern partitions, with their
-  // destination bits
+  // Register every lane once more for the eastern partitions, with their destination bits
   for (genvar l = 0; l < LINKS; l++) begin : g_lane
     spine_lane u_lane (
       .clk       (clk),
       .rst       (rst),
       .test_en   (test_en),
-      .in_data   (lane_east_data[l*BEAT_BITS +: BEAT_BITS]),
+      .in_data   (lane_data[l*BEAT_BITS +: BEAT_BITS]),
       .in_head   (lane_head[l]),
       .in_tail   (lane_tail[l]),
       .in_full   (lane_full[l]),

@@ -145,8 +145,7 @@ module xbar
   logic [LINKS*3-1:0]         request_beats;
   logic [LINKS-1:0]           grant;
 
-  logic [LINKS*BEAT_BITS-1:0] lane_west_data;
-  logic [LINKS*BEAT_BITS-1:0] lane_east_data;
+  logic [LINKS*BEAT_BITS-1:0] lane_data;
   logic [LINKS-1:0]           lane_head;
   logic [LINKS-1:0]           lane_tail;
   logic [LINKS-1:0]           lane_full;
@@ -408,8 +407,7 @@ module xbar
     .request_dest     (request_dest[0*PORTS +: PORTS]),
     .request_beats    (request_beats[0*3 +: 3]),
     .grant            (grant[0]),
-    .lane_west_data   (lane_west_data[0*BEAT_BITS +: BEAT_BITS]),
-    .lane_east_data   (lane_east_data[0*BEAT_BITS +: BEAT_BITS]),
+    .lane_data        (lane_data[0*BEAT_BITS +: BEAT_BITS]),
     .lane_head        (lane_head[0]),
     .lane_tail        (lane_tail[0]),
     .lane_full        (lane_full[0]),
@@ -434,8 +432,7 @@ module xbar
     .request_dest     (request_dest[1*PORTS +: PORTS]),
     .request_beats    (request_beats[1*3 +: 3]),
     .grant            (grant[1]),
-    .lane_west_data   (lane_west_data[1*BEAT_BITS +: BEAT_BITS]),
-    .lane_east_data   (lane_east_data[1*BEAT_BITS +: BEAT_BITS]),
+    .lane_data        (lane_data[1*BEAT_BITS +: BEAT_BITS]),
     .lane_head        (lane_head[1]),
     .lane_tail        (lane_tail[1]),
     .lane_full        (lane_full[1]),
@@ -460,8 +457,7 @@ module xbar
     .request_dest     (request_dest[2*PORTS +: PORTS]),
     .request_beats    (request_beats[2*3 +: 3]),
     .grant            (grant[2]),
-    .lane_west_data   (lane_west_data[2*BEAT_BITS +: BEAT_BITS]),
-    .lane_east_data   (lane_east_data[2*BEAT_BITS +: BEAT_BITS]),
+    .lane_data        (lane_data[2*BEAT_BITS +: BEAT_BITS]),
     .lane_head        (lane_head[2]),
     .lane_tail        (lane_tail[2]),
     .lane_full        (lane_full[2]),
@@ -486,8 +482,7 @@ module xbar
     .request_dest     (request_dest[3*PORTS +: PORTS]),
     .request_beats    (request_beats[3*3 +: 3]),
     .grant            (grant[3]),
-    .lane_west_data   (lane_west_data[3*BEAT_BITS +: BEAT_BITS]),
-    .lane_east_data   (lane_east_data[3*BEAT_BITS +: BEAT_BITS]),
+    .lane_data        (lane_data[3*BEAT_BITS +: BEAT_BITS]),
     .lane_head        (lane_head[3]),
     .lane_tail        (lane_tail[3]),
     .lane_full        (lane_full[3]),
@@ -515,8 +510,7 @@ module xbar
     .clk              (core_clk),
     .rst              (core_rst),
     .test_en          (scan_en),
-    .lane_west_data   (lane_west_data),
-    .lane_east_data   (lane_east_data),
+    .lane_data        (lane_data),
     .lane_head        (lane_head),
     .lane_tail        (lane_tail),
     .lane_full        (lane_full),

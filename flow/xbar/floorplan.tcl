@@ -230,7 +230,7 @@ for {set link 0} {$link < 4} {incr link} {
     set members 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {![string match u_link${link}.u_read.* $name] || [regexp {\.(read_data|lane_west_data|lane_east_data)\\?\[} $name]} continue
+        if {![string match u_link${link}.u_read.* $name] || [regexp {\.(read_data|lane_data)\\?\[} $name]} continue
         if {![string match SDFH* [[$inst getMaster] getName]]} continue
         $group addInst $inst
         incr members
