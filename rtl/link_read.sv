@@ -73,11 +73,13 @@ module link_read
   logic [7:0]           new_header_pointer;
   logic [7:0]           request_available;
   logic                 request_whole;
+  logic                 request_clk;
 
   logic [2:0]           body_left;
   logic [PORTS-1:0]     stream_dest;
   logic                 stream_error;
   logic                 stream_odd;
+  logic                 stream_clk;
   logic                 launch;
 
   logic                 read_clk;
@@ -244,7 +246,16 @@ module link_read
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the request on every header that leaves the buffer. The gate leaves out the grant,
+  // which arrives late from the allocator, so the load still selects.
+  clock_gate u_request_gate (
+    .clk     (clk),
+    .en      (output_header | rst),
+    .test_en (test_en),
+    .gclk    (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     if (load) begin
       request_pointer <= issued_pointer;
       request_length <= new_length;
@@ -279,7 +290,16 @@ module link_read
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the stream's sideband only while the link requests a port, since the allocator
+  // grants only a request
+  clock_gate u_stream_gate (
+    .clk     (clk),
+    .en      ((request_dest != '0) | rst),
+    .test_en (test_en),
+    .gclk    (stream_clk)
+  );
+
+  always_ff @(posedge stream_clk) begin
     if (grant) begin
       stream_dest <= request_onehot;
       stream_error <= request_error;
