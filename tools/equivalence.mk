@@ -56,7 +56,7 @@ equivalence-release:
 # The link read side's request and stream clock gates against the commit before them, with the
 # partitions as boxes and each added clock gate taken as the enable of its flip-flops
 equivalence-gates:
-	@PLATFORM_DIR=$(PLATFORM_DIR) EQ_BASE=4881e4c EQ_PROOF_FILES= EQ_BLACKBOX=vault_pair EQ_MODE=replace \
+	@PLATFORM_DIR=$(PLATFORM_DIR) EQ_BASE=7183de9 EQ_PROOF_FILES= EQ_BLACKBOX=vault_pair EQ_MODE=replace \
 		EQ_CLOCK_GATES=as_enables \
 		EQ_MACROS=fakeregfile_128x64 EQ_SDC=constraints/xbar_func.sdc EQ_CLOCKS="$(XBAR_EQ_CLOCKS)" \
 		EQ_THREADS=$(EQUIVALENCE_THREADS) EQ_BUDGET=$(EQUIVALENCE_BUDGET) \
