@@ -445,6 +445,23 @@ class Design:
         return is_buffer(liberty) or "comb"
 
 
+def lane_busy(activity, lane):
+    """Share of core cycles in which a lane carries a beat"""
+    launch = f"u_link{lane}.u_read"
+    flag = activity.get(f"{launch}.lane_active$_DFF_P_.QN")
+    if flag is not None:
+        return 1 - flag[1]
+    # Without lane_active, the destination bits are one-hot while a beat is on the lane and
+    # clear otherwise, so their duties add up to the lane's
+    duties = []
+    for port in range(16):
+        bit = activity.get(f"{launch}.lane_dest[{port}]$_DFF_P_.QN")
+        if bit is None:
+            raise Failure(f"no activity for {launch}.lane_dest[{port}]")
+        duties.append(1 - bit[1])
+    return sum(duties)
+
+
 def trace_clocks(design):
     """Clock-tree cells by root, and each register's root and whether a gate lies on its way"""
     tree = {}
@@ -950,8 +967,8 @@ def emit_spine(emit, design, rows, activity, chains, core_period, placement, by_
     lanes = []
     for lane in range(4):
         launch = f"u_link{lane}.u_read"
-        active = 1 - pin(f"{launch}.lane_active$_DFF_P_.QN")[1]
         dest = [1 - pin(f"{launch}.lane_dest[{p}]$_DFF_P_.QN")[1] for p in range(16)]
+        active = lane_busy(activity, lane)
         data = [pin(f"{launch}.lane_data[{b}]$_DFF_P_.QN")[0] * core_period for b in range(256)]
         east = [pin(f"u_spine.g_lane[{lane}].u_lane.out_data[{b}]$_DFF_P_.QN")[0] * core_period
                 for b in range(256)]
@@ -969,7 +986,7 @@ def emit_spine(emit, design, rows, activity, chains, core_period, placement, by_
                               f"{item['data'] / item['active']:.3f}" if item["active"] else "-",
                               f"{100 * west:.1f}%"])
     emit("Spine lanes: activity per core cycle",
-         rst_table(["lane", "lane_active duty", "launch loads", "east loads", "west data toggles",
+         rst_table(["lane", "busy share", "launch loads", "east loads", "west data toggles",
                     "east data toggles", "toggles per beat", "beats for u_pair0-3"], activity_rows))
 
     mix_rows = []
@@ -1082,7 +1099,7 @@ def emit_macros(emit, design, rows, activity, logic, register_clock, level):
         saving = None
         found = re.match(r"u_link(\d)\.u_buffer$", group)
         if found and level == "xbar":
-            beats = 1 - activity[f"u_link{found.group(1)}.u_read.lane_active$_DFF_P_.QN"][1]
+            beats = lane_busy(activity, int(found.group(1)))
             # Reads beyond one a launched beat repeat the waiting packet's first body beat
             saving = internal * read_share * max(loads["rclk"] - beats, 0) / loads["rclk"] if loads["rclk"] else 0.0
             total_saving += saving
