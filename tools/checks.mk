@@ -20,3 +20,10 @@ export SPINE_COMPARE_BUILD = poppy verilate --timing --timescale 1ns/1ps -Wno-fa
 	-Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial 0 --x-assign 0 \
 	--build-jobs 2 --Mdir $$work/obj --binary --top-module xbar_tb -o bench -Irtl -f $$list
 export SPINE_COMPARE_RUN = timeout 600 $$work/obj/bench
+
+# Four-state run of the spine review bench, and the options that start the read sides, the
+# spines and their clock gates from a random state instead
+export SPINE_REVIEW_SIM = poppy sim --threads 1 --seed $$seed -f $$list --top spine_review_tb
+export SPINE_REVIEW_RANDOM_START = --two-state=random:$$seed --two-state-module link_read \
+	--two-state-module old_link_read --two-state-module spine_lane --two-state-module old_spine_lane \
+	--two-state-module ICGx1_ASAP7_75t_R
