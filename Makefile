@@ -87,7 +87,8 @@ own-checks-catch:
 clean:
 	rm -rf build/*
 
-.PHONY: four-state four-state-catch scan-flush scan-flush-catch spine-compare spine-compare-catch
+.PHONY: four-state four-state-catch scan-flush scan-flush-catch spine-compare spine-compare-catch \
+	spine-review spine-review-catch
 
 # Four-state reset check of both levels. FOUR_STATE_CASE swaps in a broken copy from tests/cases.
 four-state:
@@ -108,6 +109,17 @@ spine-compare:
 # east copy
 spine-compare-catch:
 	SPINE_COMPARE_FAULT=1 scripts/expect_failure.sh "beat differs" scripts/spine_compare.sh
+
+# The read sides and spine beside release 1.1's, with random traffic, grants held off, core and
+# link resets and open test enables, every launched beat checked against the buffer and every
+# eastern beat against the east bank
+spine-review:
+	scripts/spine_review.sh
+
+# The review bench must fail on an east bank whose gate leaves out one eastern destination bit
+spine-review-catch:
+	SPINE_REVIEW_FAULT=1 SPINE_REVIEW_CYCLES=3000 scripts/expect_failure.sh "east bank does not hold" \
+		scripts/spine_review.sh
 
 # Scan shift through every chain of each level's final netlist; the top's chains pass through
 # the partition's, so the partition goes first
