@@ -105,8 +105,8 @@ four-state-catch:
 spine-compare:
 	scripts/spine_compare.sh
 
-# The comparison must fail on a copy of the link read side that loads western headers into the
-# east copy
+# The comparison must fail on a copy of the east bank whose gate leaves out one eastern
+# destination bit
 spine-compare-catch:
 	SPINE_COMPARE_FAULT=1 scripts/expect_failure.sh "beat differs" scripts/spine_compare.sh
 

@@ -40,17 +40,17 @@ PYTHON
     echo tests/spine_compare/spine_compare_bind.sv
 } >> "$list"
 
-# Break the design on purpose, to see the comparison fail: a western header is loaded into
-# the east copy
+# Break the design on purpose, to see the comparison fail: the east bank's gate leaves out
+# the lane's first eastern destination bit (port 8)
 if [[ -n $fault ]]; then
     mkdir -p "$work/fault"
-    sed 's/(request_fresh & request_west)/(request_fresh \& request_east)/' rtl/link_read.sv > "$work/fault/link_read.sv"
-    if cmp -s rtl/link_read.sv "$work/fault/link_read.sv"; then
-        say "FAIL: the fault could not be put into rtl/link_read.sv"
+    sed "s/(in_dest != '0)/(in_dest[PORTS\/2-1:1] != '0)/" rtl/spine_lane.sv > "$work/fault/spine_lane.sv"
+    if cmp -s rtl/spine_lane.sv "$work/fault/spine_lane.sv"; then
+        say "FAIL: the fault could not be put into rtl/spine_lane.sv"
         exit 1
     fi
-    sed -i "s#^rtl/link_read.sv\$#$work/fault/link_read.sv#" "$list"
-    say "design broken on purpose: $(grep -c "/fault/link_read.sv" "$list") file replaced, western headers load the east copy"
+    sed -i "s#^rtl/spine_lane.sv\$#$work/fault/spine_lane.sv#" "$list"
+    say "design broken on purpose: $(grep -c "/fault/spine_lane.sv" "$list") file replaced, the east bank ignores beats for port 8"
 fi
 
 # Build once. The simulator's commands read $list and $work.

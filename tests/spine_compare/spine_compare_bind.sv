@@ -1,5 +1,9 @@
 // Comparison bound into the top
 
+// Refuse a connection to a net that the top does not declare, which would otherwise become an
+// undriven implicit wire
+`default_nettype none
+
 bind xbar spine_compare u_spine_compare (
   .cclk          (cclk),
   .crst_n        (crst_n),
@@ -125,8 +129,10 @@ bind xbar spine_compare u_spine_compare (
   }),
   .west_data     (west_data),
   .east_data     (east_data),
-  .bank_data     (lane_east_data),
+  .bank_data     (lane_data),
   .west_sideband ({west_head, west_tail, west_full, west_error}),
   .east_sideband ({east_head, east_tail, east_full, east_error}),
   .spine_dest    (spine_dest)
 );
+
+`default_nettype wire
