@@ -265,3 +265,181 @@ Checks that found no fault
    * - SRAM hold at FF, 1,280 pins at the top
      - 224 um2 of hold buffers against 273 um2 unless the write clocks run early, which the hold
        plan does
+
+East bank gate on the eastern destination bits
+----------------------------------------------
+
+This change came after the RTL freeze. Each link again launches its lanes from one register
+(``lane_data``), as in release 1.1. The east bank of the spine (``spine_lane``) opens its data
+clock gate only while the lane carries a destination bit of ``u_pair4`` to ``u_pair7``, in place
+of the removed ``lane_active``. The read side's request registers sit behind a gate that opens on
+``output_header``, and the stream's sideband behind one that opens while ``request_dest`` is not
+zero. The read-latency assertion takes a nonzero ``lane_dest`` as its antecedent. The claim is
+that every port of the top behaves as in release 1.1, that the latency stays at 6 and 7 core
+cycles, and that the east bank holds its last beat while the lane carries a beat for the west.
+
+An earlier scheme with a west and an east launch register per lane was merged and then
+withdrawn, because the second register doubled the spine's wires past the macros of links 2 and
+3. Its review found four minor faults. Only the power breakdown's lookups still apply (row 29),
+with other names. The others concerned the second register and went with it.
+
+The change was worked cycle by cycle from its RTL through ``link_read``, ``spine``,
+``spine_lane`` and the partition's lane select (``vault_lane_select``), against release 1.1. No
+fault of the RTL was found. No case gives wrong data, a lost or repeated packet, a stale beat
+taken as new, a changed latency or an unknown output. The four findings below concern the
+specification and the project's own checks. Minor means a fault of documentation, verification
+or margin.
+
+What was run on this RTL:
+
+- sign-off's lock, design and bench checks (29 of 29 items, all twelve bench runs pass,
+  ``FIGURE link_beats_pct`` 100, worst latency 25,022 ps as at release 1.1)
+- ``make spine-compare``, after the fix of row 30 (12 of 12 runs agree with release 1.1 at every
+  port and clock edge, over 165,143 core cycles and 71,887 partition lanes with a beat), and
+  ``make spine-compare-catch`` after the fix of row 31
+- ``make spine-review`` (9 of 9 runs) and ``make spine-review-catch``
+- ``make four-state`` (6 of 6 runs, both levels)
+
+The review bench (``tests/spine_review``) puts the four read sides and the spine beside release
+1.1's. In every cycle it compares the read sides' outputs, the spine's sideband and each
+partition's lane data wherever the partition has a destination bit set. It also checks that the
+launch register holds the launched buffer entry, that the east bank holds the beat launched one
+cycle before wherever an eastern bit is set, that the bank does not change in a cycle without an
+eastern bit outside reset and test enable, and that a nonzero ``lane_dest`` equals release 1.1's
+``lane_active``. Its six random runs of 100,000 cycles each hold grants off 2,513 to 3,777 times
+for 5 to 40 cycles, as when a port's credits run out. Each also contains 55 to 71 core resets,
+26 to 33 link resets and 21 to 39 test-enable shifts followed by a reset. Two runs start from a
+random register state and one from unknown buffer contents. The catch target opens the bank's
+gate without port 8's bit, and the bench then reports the stale beat.
+
+Not run: the equivalence targets, synthesis and every layout check, since no netlist or layout
+of this change exists. The gate-level scan shift was not run either. Timing figures below are
+estimates from release 1.1's sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18 10
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - 28
+     - The specification's section "Spine activity" still describes the withdrawn west and east
+       launch registers. Its table gives 948,788 west data toggles in the ``workload`` run (50%
+       less than release 1.1) and 961,943 for the east bank's inputs and outputs. ``make
+       spine-compare`` now reads 1,907,042 for the west data and the bank's inputs, as at release
+       1.1, and 961,943 only for the bank's outputs. The saving of 20.9 to about 10.5 mW assumes
+       that both trees from the launch registers halve. Only the tree from the bank to
+       ``u_pair4`` to ``u_pair7`` and the bank's own registers do. Record "Power at release 1.1"
+       puts that, with the spine inputs of those partitions, at 7.05 mW (its case (a), estimate). Release 1.2's top target needs 13.36 mW
+       (20% of 66.817 mW). The section also gives the copies' cost (44,898 cells) and says that
+       ``make equivalence-release`` ends with no answer because the copies have no partner.
+     - medium
+     - Rewrite the section for one launch register and the bank's gate on the eastern bits, with
+       the toggles above, the record's 7.05 mW as the estimate, and the remaining power plan
+       for release 1.2's target. Run ``make equivalence-release`` again or give its present
+       reason.
+     - ``make spine-compare`` (toggle line of each run)
+     - open
+   * - 29
+     - ``make power-breakdown`` on any layout of this change. The script reads
+       ``u_link<L>.u_read.lane_active`` for each lane's beats, in the spine table and in the
+       input-buffer table, and the change removed that register. It then stops with "no
+       activity for u_link0.u_read.lane_active" or a lookup error (read from the script, not
+       run), so this change's spine saving cannot be measured by the project's own breakdown.
+     - minor
+     - Take a lane's beat duty as the sum of its 16 ``lane_dest`` duties, which are one-hot,
+       and count the bank's loads from its gate's output.
+     - ``make power-breakdown`` on the first layout of this change
+     - open
+   * - 30
+     - ``make spine-compare`` bound the comparison's bank input to ``lane_east_data``, which the
+       change removed. The simulator took the name as an undriven implicit one-bit wire, so all
+       twelve runs printed 0 toggles for the east bank's inputs and passed.
+     - minor
+     - The bind takes ``lane_data``, which feeds the bank, and the bind file sets
+       ``default_nettype none`` so that an undeclared name fails the build (commit 179fd6a).
+     - ``make spine-compare``: 1,907,042 of 1,907,042 bank input toggles in ``workload``
+     - closed
+   * - 31
+     - ``make spine-compare-catch`` edited a line of ``link_read.sv`` that no longer exists and
+       stopped before the build ("the fault could not be put into rtl/link_read.sv"), so the
+       comparison had no working catch on this RTL.
+     - minor
+     - The fault now opens the bank's gate without port 8's bit (commit 179fd6a).
+     - ``make spine-compare-catch``: "partition 4, lane 3: beat differs" in 11 of 12 runs
+     - closed
+
+Cases of this change that found no fault
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The traces are lane 0 of the directed runs of ``make spine-review``, whose logs it leaves in
+``build/spine_review``. Beats are named packet.beat, and a cycle shows the registers after its
+edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - result
+   * - A header waits while its port has no credits (packet 1, western, grant held off in
+       cycles 29 to 36)
+     - The header is in ``lane_data`` from cycle 30 with no destination bit, granted in 37 and
+       launched with its bit in 38. The east bank does not load in those cycles, since no
+       eastern bit is set. A body beat already granted streams on whatever the credits do,
+       because only the grant depends on them.
+   * - West beat followed directly by an east beat, and the reverse (packets 5, 6 and 7 in
+       cycles 49 to 55)
+     - Beat 5.2 (west) is on the lane in 51 and 6.0 (east) in 52. The bank holds 3.4, the last
+       eastern beat, through 48 to 52 and has 6.0 with its eastern bit in 53. Then 7.0 (west) is
+       on the lane in 54 and the bank keeps 6.0. The bank's destination bits and data are loaded on the
+       same edge from the same ``in_dest``, so a bit is never set over a beat that was not
+       loaded. With port 8's bit left out of the gate, the bench sees 3.4 under 6.0's bit in 53.
+   * - A packet's body after its header on the same lane (packet 3, eastern, 5 beats)
+     - The bank loads 3.0 to 3.4 in 43 to 47, one beat an edge, because ``stream_dest`` holds the
+       header's destination for the body.
+   * - Core reset mid-packet (beat 3.2 on the lane in cycle 44)
+     - ``lane_dest``, ``body_left`` and the bank's destination bits clear at the first edge of
+       the reset. The bank loads in every reset cycle (the reset opens its gate) and ends with
+       4.0, a header read ahead and lost with the reset. After the reset the first packet (11,
+       western) passes with the bank still holding 4.0 and no eastern bit, and the first eastern
+       beat (12.0) is loaded with its bit. The random runs check 210 to 282 first eastern beats
+       after a reset each.
+   * - Link reset mid-packet
+     - The core side streams the visible packets to their tails, as in normal traffic, and
+       clears after it drains. The bank behaves as in normal traffic.
+   * - Vault reset mid-packet
+     - It changes only what the allocator grants, like a lack of credits. The bench run
+       ``test=reset_vault`` agrees with release 1.1 at every port in ``make spine-compare``.
+   * - Test enable (``scan_en``) during a shift, then a reset
+     - Every gate is open, so the bank, the request and stream registers and ``lane_data`` load
+       in every cycle, like release 1.1's. The reset that follows clears every destination bit
+       and loads the bank, so the functional enables start from reset state. The first beat of
+       each lane after it is right.
+   * - Test enable pulsed in traffic without a reset
+     - Outside functional use, since the test controller keeps ``scan_en`` low then. The open
+       lane gate loads the spinning body beat over a header that waits for its grant, so the
+       header is launched wrong, in release 1.1 alike (35 to 67 beats a run). Every output still
+       equals release 1.1's. The request gate is safe because ``load`` still selects, and the
+       stream gate because a grant still selects.
+   * - Request and stream gates
+     - ``load`` implies ``output_header``, and a grant implies a nonzero ``request_dest``
+       (``a_grant_needs_request``), so these registers hold what release 1.1's held. The 15 to
+       30 grants a run in the first cycle of a reset load ``stream_dest`` because the reset opens
+       its gate.
+   * - The read-latency assertion's antecedent
+     - A nonzero ``lane_dest`` equals release 1.1's ``lane_active`` in every cycle of every
+       review run, so the assertion holds in the same cycles.
+   * - Latency of 6 and 7 core cycles
+     - No register was added or removed on the data path, and every port equals release 1.1's
+       at every edge in the twelve compared runs, ``test=latency`` included.
+   * - East bank gate's enable, now an OR of the lane's eight eastern ``lane_dest`` bits
+     - In release 1.1's sign-off at SS, ``lane_active`` reached the bank's gate enable with
+       +153.9 ps (lane 1), and the eastern ``lane_dest`` bits reached the bank's destination
+       registers with +190.4 ps or more. For one lane the gate's check costs about 40 ps more
+       than a register's (+153.9 against +195.1 ps). The OR adds two gate levels, so about
+       +100 ps is left (estimate, no layout).
