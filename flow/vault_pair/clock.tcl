@@ -14,13 +14,11 @@ set macro_clocks [macro_clock_pins_detach $block_macros {wclk rclk}]
 # Build the three trees
 # The buffers stand on M5 estimates (the session's wire values). The skew bound keeps the
 # builder from spending skew on timing, and the core tree is kept shallow because the top
-# balances its own tree to this latency. The buffers and gates are LVT, since SLVT clock cells
-# were 11% of the partition's logic leakage at SS and the latency that LVT adds (about 30 ps at
-# SS) is far inside the insertion targets.
+# balances its own tree to this latency.
 estimate_parasitics -placement
 clock_tree_synthesis -max_skew 15 -sink_clustering_size 24 -sink_clustering_max_diameter 20 \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-    -root_buf BUFx16f_ASAP7_75t_L -apply_ndr none
+    -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+    -root_buf BUFx16f_ASAP7_75t_SL -apply_ndr none
 
 # Bring the ring and vault trees to the core tree's depth
 # In shift all three pins take SCLK from the top, whose shift balance evens out the mean
@@ -44,7 +42,7 @@ foreach {clock port} {RCLK rclk VCLK vclk} {
         continue
     }
     set roots [[[$block findBTerm $port] getNet] getITerms]
-    set root [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
+    set root [insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL \
         -load_pins [lmap iterm $roots { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }] \
         -buffer_name ${port}_depth -net_name ${port}_depth_net]
     if {[catch {get_full_name $root} root_name]} {
@@ -52,7 +50,7 @@ foreach {clock port} {RCLK rclk VCLK vclk} {
     }
     estimate_parasitics -placement
     set offset [expr {[register_mean $clock SS] - [tree_arrival $root_name/A $clock SS]}]
-    sink_delay [[$block findInst $root_name] findITerm A] $clock $core_mean $offset SS BUFx4_ASAP7_75t_L 12
+    sink_delay [[$block findInst $root_name] findITerm A] $clock $core_mean $offset SS BUFx4_ASAP7_75t_SL 12
 }
 puts [format "clock: registers at SS, core %.1f ps, vault %.1f ps, ring %.1f ps" \
     [register_mean CCLK SS] [register_mean VCLK SS] [register_mean RCLK SS]]
@@ -64,7 +62,7 @@ puts [format "clock: registers at FF, core %.1f ps, vault %.1f ps, ring %.1f ps"
 # address and data then meet the 50 ps hold of the macro pins with few buffers, and the read
 # data leaves early. A strong gate and a buffer at each macro carry the edge along the column.
 macro_clock_pins_attach $macro_clocks
-macro_gate_buffers BUFx12f_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
+macro_gate_buffers BUFx12f_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL
 
 # Stand each macro gate among the buffers that it drives, so that the far macros of a column
 # are not clocked later than the near ones
@@ -99,7 +97,7 @@ set select_gates [lmap inst [get_cells -hier *u_select.u_data_gate.u_icg] { get_
 gates_lead $select_gates CCLK cclk 10 SS
 set block [ord::get_db_block]
 foreach gate_name $select_gates {
-    replace_cell $gate_name ICGx5_ASAP7_75t_L
+    replace_cell $gate_name ICGx5_ASAP7_75t_SL
     set_dont_touch [get_cells $gate_name]
     set gate [$block findInst $gate_name]
     set gated [[$gate findITerm GCLK] getNet]

@@ -25,17 +25,15 @@ set_dont_touch $muxes
 # core, vault and ring clocks, to the partitions' pins. The builder counts the partition's own
 # tree behind each pin from its timing view, so that the partition's registers land among the
 # top's. The buffers stand on M5 estimates (the session's wire values), and the skew bound keeps
-# the builder from spending skew on timing. The buffers and gates are LVT, as in the partition:
-# SLVT clock cells were 14% of the top's logic leakage at SS, and with an LVT tree in the partition
-# alone the top's SLVT tree reached the partitions' vault registers up to 89 ps apart from its own.
+# the builder from spending skew on timing.
 estimate_parasitics -placement
 clock_tree_synthesis -max_skew 20 -sink_clustering_size 24 -sink_clustering_max_diameter 25 \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-    -root_buf BUFx16f_ASAP7_75t_L -apply_ndr none
+    -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+    -root_buf BUFx16f_ASAP7_75t_SL -apply_ndr none
 
 # Put the macros back, with a strong gate and a buffer at each macro
 macro_clock_pins_attach $macro_clocks
-macro_gate_buffers BUFx12f_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
+macro_gate_buffers BUFx12f_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL
 detailed_placement
 estimate_parasitics -placement
 set ::clock_tree_built 1
