@@ -145,3 +145,29 @@ xbar_23,xbar,6_final,6.8,0.0,6.0,,0,72857
 xbar_24,xbar,5_2_route,-61.6,-188.5,2.7,,207,72829
 xbar_24,xbar,5_3_eco,13.5,0.0,6.0,,0,72863
 xbar_24,xbar,6_final,13.5,0.0,6.0,,0,72863
+vault_pair_13,vault_pair,6_final,2.9,0.0,7.9,,,4883
+xbar_25,xbar,5_2_route,-108.9,-4488.3,15.9,,,
+xbar_25,xbar,5_3_eco,-111.4,-4964.4,6.2,,0,
+vault_pair_14,vault_pair,6_final,3.1,0.0,7.8,,,
+xbar_26,xbar,5_2_route,33.5,0.0,1.3,,,
+xbar_26,xbar,6_final,12.0,0.0,8.9,,,
+xbar_27,xbar,5_2_route,-91.8,-6551.9,4.2,,,
+xbar_27,xbar,5_3_eco,11.4,0.0,6.5,,0,
+xbar_28,xbar,5_1_grt,-372.1,-23742.1,,,,
+xbar_29,xbar,5_2_route,-374.7,-17337.4,-1.7,,,
+xbar_30,xbar,5_1_grt,,,,141420,,
+xbar_31,xbar,5_2_route,48.1,0.0,,,,
+xbar_31,xbar,6_final,12.0,0.0,8.4,,,
+xbar_32,xbar,6_final,12.0,0.0,8.8,,,
+vault_pair_15,vault_pair,4_cts,3.4,0.0,5.2,,,4791
+vault_pair_15,vault_pair,5_1_grt,8.2,0.0,5.5,0,,4832
+vault_pair_15,vault_pair,5_2_route,12.2,0.0,5.6,,0,4832
+vault_pair_15,vault_pair,5_3_eco,2.9,0.0,8.0,,0,4883
+vault_pair_15,vault_pair,5_4_leakage,2.9,0.0,7.9,,,4883
+vault_pair_15,vault_pair,6_final,2.9,0.0,7.9,,,4883
+xbar_34,xbar,4_cts,11.4,0.0,5.0,,,71826
+xbar_34,xbar,5_1_grt,23.1,0.0,7.4,3999,,72544
+xbar_34,xbar,5_2_route,30.2,0.0,4.8,,0,72544
+xbar_34,xbar,5_3_eco,30.3,0.0,8.1,,0,72584
+xbar_34,xbar,5_4_leakage,12.1,0.0,8.1,,,72584
+xbar_34,xbar,6_final,12.1,0.0,8.1,,,72584

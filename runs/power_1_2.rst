@@ -1,0 +1,177 @@
+Power recovery for release 1.2
+==============================
+
+Record "Power at release 1.1" found the top's logic power in the spine's repeaters (21.7 mW of
+66.8 mW), in registers clocked without new data, and its leakage at SS in SLVT cells (93%). This
+record follows each idea from the breakdown to a layout and keeps what paid: threshold recovery
+on the routed layout of both levels, the east bank's gate on the eastern destination bits, clock
+gates on the link read side's request and stream registers, and rounds for any gain in the top's
+routed repair. The launch register split into a west and an east copy, the idea with the largest
+estimate, did not route, and the LVT clock trees were taken back. No whole sign-off of the
+result has been run; the figures below come from the flow's reports, from sign-off's power,
+slack, clock and electrical checks run alone (``signoff run ... --only``), and from the own
+checks.
+
+Threshold recovery
+------------------
+
+Stage ``5_4_leakage`` of each level (``flow/lib/vt_recover.tcl``) raises a cell from SLVT to LVT
+or from LVT to RVT where the worst setup slack at its outputs is at least the margin plus a step,
+in steps of 100, 60, 40, 25 and 15 ps, on the routed layout with the flow's extraction at SS and
+FF. After each step every raised cell on a path that ends under 12 ps of setup or 6 ps of hold, or
+on a net of such a path, goes back to its first threshold for good. The swaps keep the footprint
+and the pins, so no wire changes. The clock network, the registers of the shift-hold tables and
+the synchronizers keep their threshold, since the session times the functional mode alone.
+
+The first versions read slack too early and compared the timer's names with the database's,
+whose escapes differ; a raised flop on a long spine net then lost 77 ps (SLVT to RVT) and stayed
+raised, and the top ended at -22.2 and -11.6 ps. Timing afresh before each read and looking up
+the database's own name ended both.
+
+A single flop can lose over 70 ps from SLVT to RVT (``u_spine.g_lane[1].u_lane.out_data[10]``
+at 18 fF), so the steps only choose candidates and the take-back decides. A finer last step
+(10 and 5 ps) left the partition at 643.9 uW against 592.6 uW, because cells taken back early
+stay frozen.
+
+The setup margin of 12 ps is 2 ps over the top's routed repair, since the recovery brings many
+more paths up to it, and the sign-off extraction read setup up to 7.5 ps worse than the flow's
+on release 1.1's layout (record "Release 1.1").
+
+=====================================  ================  ===============  ================
+logic leakage at SS (cells' Liberty)   release 1.1       release 1.2 run  change
+=====================================  ================  ===============  ================
+top (run xbar_34)                      3,345.3 uW        1,340.1 uW       -59.9%
+partition (run vault_pair_15)          754.2 uW          609.7 uW         -19.2%
+SLVT share of cells, top               29.56%            8.82%
+SLVT share of cells, partition         29.13%            21.00%
+=====================================  ================  ===============  ================
+
+The partition closes its own setup at +2.9 ps at SS, and most of its SLVT cells lie on paths
+within 27 ps of that. At a margin of 6 ps it reached 592.6 uW (-21.4%), still short of the
+target of 565.6 uW.
+
+LVT clock trees (taken back)
+----------------------------
+
+The clock trees of both levels were built in LVT (commit 9ce9624): the partition's logic leakage
+fell to 555.7 uW (-26.3%, run vault_pair_14) and the top's to 904.7 to 998.1 uW. The partition
+brings its vault tree to its core tree's depth for the shift mode, so its vault registers moved
+about 25 ps further behind its pin, and the top's vault clocks, whose skew at SS was 52.8 ps at
+release 1.1 against the target of 60 ps, came out at 55.9 to 58.3 ps on run xbar_26 and at
+89.5 ps (VCLK0) on run xbar_31. Buffers in front of the top's vault branches (xbar_32) left
+96.2 ps, and RVT buffers in the top's vault trees (xbar_33) grew the shift window's padding of
+``u_pair0/vclk`` to 101.3 ps where its window left 82.8 ps, which stopped the routed repair. The
+trees are SLVT again (commit aa511be).
+
+The spine
+---------
+
+Each link's read side launched its lanes from one register, which fed the western partitions
+directly and the east bank in the middle of the die; every beat drove the launch register's
+wires to the west and to the bank and, through the bank, the wires to ``u_pair4`` to
+``u_pair7``. The first idea split the launch register into a west and an east copy, each loaded
+only with beats for its half (1,024 flip-flops more at the top). The simulator's comparison with
+release 1.1 halved the toggles of both halves, and record "Power at release 1.1" estimated 10.4
+mW. It did not route:
+
+=======  ================================================  =========================================
+run      placement of the copies                           first global route
+=======  ================================================  =========================================
+xbar_28  left to the placer                                -509.7 ps (``lane_west_data`` to
+                                                           ``u_pair0``); the read data registers of
+                                                           links 0 and 1 moved 130 um east
+xbar_29  east copies in the east bank's region             -477.8 ps (bank to ``u_pair7``); -374.7 ps
+                                                           after detailed routing
+xbar_30  also read data and west copies under the link     overflow of 141,420 tracks; the route
+         macros                                            stopped (GRT-0116)
+=======  ================================================  =========================================
+
+Links 0 and 1 stand at the die's west edge, and every wire from them to the east passes between
+the partition row and the macros of links 2 and 3 (the router counted 2,896 tracks across
+x = 120 um for 4,143 nets on run xbar_30). One launch register carries each beat's data across
+that band once; two copies carry it twice, once to ``u_pair2`` and ``u_pair3`` and once to the
+bank. The copies were taken out (commit 7183de9), and only the east bank's gate changed: it
+opens when the lane carries a destination bit of ``u_pair4`` to ``u_pair7``. The bank's outputs
+then toggle 961,943 times in the ``workload`` run against 1,907,042 (``make spine-compare``).
+With one launch register the first global route of the top came out at -91 to -152 ps, against
+-216 ps for release 1.1's top.
+
+The link read side's request and stream registers (188 flip-flops) sit behind clock gates on
+the header leaving the buffer and on a request to a port. ``make equivalence-gates`` proves them
+equal to the commit before them (32 s), and ``make spine-compare`` finds every port equal to
+release 1.1's at every clock edge in all twelve bench runs.
+
+Routed repair
+-------------
+
+The partition's threshold recovery changed the top's placement, and the spine's nets into
+``u_pair7`` stood at -108.9 ps after detailed routing (run xbar_25). The routed repair ended after
+one round at -95.4 ps, because setup was too far from its target for new wires to pay. With
+rounds for any gain (commit ba340e5) the same layout reached +11.4 ps in nine rounds (run
+xbar_27), with no router violation.
+
+Result
+------
+
+Run xbar_34 (commit aa511be) and vault_pair_15, SLVT trees, one launch register:
+
+============================  ==========================  ==========================
+stage, SS setup / hold (ps)   vault_pair_15               xbar_34
+============================  ==========================  ==========================
+first global route                                        -152.2 / +14.8
+routed                                                    +30.2 / +15.5
+routed repair                 +2.9 / +22.7                +30.3 / +23.2
+threshold recovery, final     +2.9 / +22.7                +12.1 / +22.9
+============================  ==========================  ==========================
+
+Sign-off's power check alone (``signoff run ... --only power``) on these layouts, the same
+``workload`` run and activity rules as record "Power at release 1.1", and the breakdown of
+``make power-breakdown``:
+
+=========================================  ===========  ===========  ========
+figure at TT, workload run                 release 1.1  release 1.2  change
+                                                        runs
+=========================================  ===========  ===========  ========
+top, its own instances                     162.3 mW     152.0 mW     -6.3%
+top, logic (instances less SRAM views)     66.8 mW      56.5 mW      -15.5%
+- spine repeaters (four lanes)             21.7 mW      13.9 mW
+- data buffers and delay cells             26.7 mW      17.4 mW
+- registers and latches                    17.8 mW      16.7 mW
+- clock-tree buffers and muxes             11.0 mW      10.9 mW
+partition, its own instances               16.6 mW      16.5 mW
+partition, logic                           5.97 mW      5.90 mW      -1.1%
+partition, sign-off's total                26.2 mW      26.1 mW
+crossbar in all (top instances, adders     403.9 mW     393.1 mW     -2.7%
+and eight partitions)
+=========================================  ===========  ===========  ========
+
+The top's check run alone counted no partition power (``power_mw`` 184.0 mW), since the
+partition had no whole sign-off of its own; the total above adds the partition's own check, as
+a whole run does, and ``make power-breakdown`` fails on that difference, as it must. Each lane
+still carries a beat in 60.6% of core cycles, and the east bank now loads in 30.0 to 30.9% of
+them, against 60.7%. ``make power-targets`` on these runs:
+
+::
+
+   power-targets: top logic power at TT, workload: 56.466 mW, release 1.1 66.817 mW, bound 53.454 mW (-20%), change -15.5%: FAIL
+   power-targets: partition logic power at TT, workload: 5.898 mW, release 1.1 5.966 mW, bound 5.966 mW (+0%), change -1.1%: pass
+   power-targets: top logic leakage at SS: 1340.085 uW, release 1.1 3345.260 uW, bound 2508.945 uW (-25%), change -59.9%: pass
+   power-targets: partition logic leakage at SS: 609.663 uW, release 1.1 754.170 uW, bound 565.627 uW (-25%), change -19.2%: FAIL
+
+Sign-off's slack, clock and electrical checks alone pass on vault_pair_15: setup +4.1 ps and
+hold +3.6 ps, the worst of both modes and all corners.
+
+Open items
+----------
+
+- The top's logic power misses release 1.2's target of 53.5 mW. The launch copies, the one idea
+  that the breakdown put near the target, did not route (three layouts).
+- The partition's logic leakage at SS misses its target (609.7 against 565.6 uW); the LVT trees
+  that met it broke the top's vault clock skew.
+- VCLK1's skew at SS is 84.7 ps on run xbar_34 (make xbar-clock-check fails). The routed top's
+  shift-window pad puts one buffer (38.9 ps at SS) at ``u_pair1/vclk`` for the 6.4 ps that the
+  pin lacked in the shift mode, and the buffer delays the functional vault clock too; every other
+  vault clock is at 52.8 ps. Release 1.1's top needed no pad at a vault pin. The pad belongs on
+  the vault mux's SCLK leg, with the shift-hold pads taken again after it; that was not done.
+- ``make equivalence-release`` ends with no answer (budget of 868 s used up).
+- No whole sign-off, no flat timing and no hand-off views of these layouts were run.
