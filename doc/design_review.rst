@@ -342,8 +342,10 @@ estimates from release 1.1's sign-off.
        the toggles above, the record's 7.05 mW as the estimate, and the remaining power plan
        for release 1.2's target. Run ``make equivalence-release`` again or give its present
        reason.
-     - ``make spine-compare`` (toggle line of each run)
-     - open
+     - ``make spine-compare`` (toggle line of each run); the section was rewritten for one
+       launch register (commit c6e62eb), and ``make equivalence-release`` was run again and
+       ended with no answer after 868 s, a listed miss in ``signoff/pending``
+     - closed
    * - 29
      - ``make power-breakdown`` on any layout of this change. The script reads
        ``u_link<L>.u_read.lane_active`` for each lane's beats, in the spine table and in the
@@ -353,8 +355,10 @@ estimates from release 1.1's sign-off.
      - minor
      - Take a lane's beat duty as the sum of its 16 ``lane_dest`` duties, which are one-hot,
        and count the bank's loads from its gate's output.
-     - ``make power-breakdown`` on the first layout of this change
-     - open
+     - ``make power-breakdown`` on the first layout of this change (runs vault_pair_15 and
+       xbar_34, record "Power recovery for release 1.2"): the lane table reads each lane's busy
+       share from its destination bits (commit 49e9c54)
+     - closed
    * - 30
      - ``make spine-compare`` bound the comparison's bank input to ``lane_east_data``, which the
        change removed. The simulator took the name as an undriven implicit one-bit wire, so all

@@ -44,7 +44,27 @@ What stays open is in `signoff/pending`, as rows of the project's own, with figu
 the top's first global route is over its adjusted capacity by 3,614 tracks (detailed routing
 closes with no violation), and the top's slow timing view is 12.5 ps from the layout at one port.
 CI (`make ci`) passed all eleven steps on a fresh clone of 6a35021 with an empty HOME, in
-1,502 s. The commits after 6a35021 change only documents.
+1,502 s. Release 1.1 builds from commit 6a35021; the commits after it work toward release 1.2.
+
+**Release 1.2 is in progress** (record "Power recovery for release 1.2"). It gives back power
+that release 1.1 spends for nothing: the routed layouts of both levels raise cells from SLVT to
+LVT and RVT where slack allows, the spine's east bank holds its beat while the lane carries a
+beat for the west, and the link read side's request and stream registers are clock gated. On the
+layouts of commit aa511be (runs vault_pair_15 and xbar_34), measured by sign-off's power check
+run alone and `make power-targets`:
+
+| figure at TT, workload run (release 1.2's target) | release 1.1 | release 1.2 layouts |
+|---|---|---|
+| top's logic power (20% lower) | 66.8 mW | 56.5 mW (-15.5%, missed) |
+| partition's logic power (no higher) | 5.97 mW | 5.90 mW |
+| top's logic leakage at SS (25% lower) | 3,345 uW | 1,340 uW (-59.9%) |
+| partition's logic leakage at SS (25% lower) | 754 uW | 610 uW (-19.2%, missed) |
+| crossbar in all | 403.9 mW | 393.1 mW |
+
+These layouts have had no whole sign-off. VCLK1's skew at SS is 84.7 ps against 60 ps there
+(`make xbar-clock-check` fails), because the shift-window pad at `u_pair1/vclk` delays the
+functional vault clock too. The two missed power targets, the skew and an equivalence run
+without an answer stand in `signoff/pending` with their causes.
 
 Cells are planned from each level's first synthesis at W = 2, the top of its range: about 16,100
 a partition (16,082) and 42,500 at the top (42,450), about 171,000 in all against the first
