@@ -159,7 +159,26 @@ them, against 60.7%. ``make power-targets`` on these runs:
    power-targets: partition logic leakage at SS: 609.663 uW, release 1.1 754.170 uW, bound 565.627 uW (-25%), change -19.2%: FAIL
 
 Sign-off's slack, clock and electrical checks alone pass on vault_pair_15: setup +4.1 ps and
-hold +3.6 ps, the worst of both modes and all corners.
+hold +3.6 ps, the worst of both modes and all corners. On xbar_34 sign-off's slack check alone
+passes, and its electrical check fails:
+
+=======================  ==============  ==============
+sign-off, xbar_34         release 1.1     xbar_34
+=======================  ==============  ==============
+setup, func, SS / TT     +9.0 / +144.2   +12.2 / +125.8
+hold, func, FF           +3.45           +9.5
+hold, shift, FF          +9.5            +2.2
+=======================  ==============  ==============
+
+::
+
+   fail slew/func/SS: 9 pins over; worst _051444_/Y 0.3788 ns (at most 0.32), _074937_/A3 0.342 ns (at most 0.32)
+
+Drivers that the recovery had raised from SLVT gave slower edges on long nets. The take-back now
+also returns every raised cell at a pin over its slew or capacitance limit, or driving such a pin
+(run xbar_35, the same layout through stage ``5_3_eco``): the flow's electrical report of the
+final layout lists no pin, the setup at SS stays +12.1 ps and the logic leakage at SS is
+1,342.8 uW. Sign-off's checks were not run again on xbar_35.
 
 Open items
 ----------

@@ -90,10 +90,32 @@ proc vt_path_cells {delay limit} {
     return $cells
 }
 
+# Return the instances at pins over their slew or capacitance limit, with each pin's driver
+proc vt_limit_cells {} {
+    set cells [dict create]
+    foreach check {-max_slew -max_capacitance} {
+        with_output_to_variable text [list report_check_types $check -violators]
+        foreach line [split $text \n] {
+            if {![string match *VIOLATED* $line]} continue
+            set pin [get_pins -quiet [lindex $line 0]]
+            if {$pin eq ""} continue
+            dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq ""} continue
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                dict set cells [get_full_name [get_cells -of_objects $driver]] 1
+            }
+        }
+    }
+    return $cells
+}
+
 # Raise the threshold of cells whose paths keep the setup margin, in steps from the cells with
-# most slack, leaving the clock network and the held cells (a dict by database name), and return each raised cell on a path that ends under the setup or hold margin, or
-# that loads a net of such a path, to its first threshold for good. A flop on a long net can lose
-# over 70 ps from SLVT to RVT, so the steps only choose candidates and the take-back decides.
+# most slack, leaving the clock network and the held cells (a dict by database name). Each raised
+# cell on a path that ends under the setup or hold margin, or on a net of such a path, or at a pin
+# over its slew or capacitance limit, goes back to its first threshold for good. A flop on a long
+# net can lose over 70 ps from SLVT to RVT, so the steps only choose candidates and the take-back
+# decides. A raised driver's slower edge broke the slew limit at nine pins of the routed top.
 proc vt_recover {setup_margin hold_margin steps {held {}}} {
     set block [ord::get_db_block]
     set clock_cells [vt_clock_cells]
@@ -122,7 +144,8 @@ proc vt_recover {setup_margin hold_margin steps {held {}}} {
             report_worst_slack -max -digits 2
             report_worst_slack -min -digits 2
             set back 0
-            foreach name [dict keys [dict merge [vt_path_cells max $setup_margin] [vt_path_cells min $hold_margin]]] {
+            set suspects [dict merge [vt_path_cells max $setup_margin] [vt_path_cells min $hold_margin] [vt_limit_cells]]
+            foreach name [dict keys $suspects] {
                 # The timer's names lack the escapes of the database's
                 set inst [$block findInst $name]
                 if {$inst eq "NULL"} continue
