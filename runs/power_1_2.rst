@@ -178,7 +178,21 @@ Drivers that the recovery had raised from SLVT gave slower edges on long nets. T
 also returns every raised cell at a pin over its slew or capacitance limit, or driving such a pin
 (run xbar_35, the same layout through stage ``5_3_eco``): the flow's electrical report of the
 final layout lists no pin, the setup at SS stays +12.1 ps and the logic leakage at SS is
-1,342.8 uW. Sign-off's checks were not run again on xbar_35.
+1,342.8 uW. Sign-off's checks were not run again on xbar_35 before this record's last commit.
+
+A whole sign-off of vault_pair_15 (``signoff run signoff/vault_pair.toml -j 4``, 31 min) gave
+SIGNOFF PASS with 29 checks:
+
+===================  ==============================  ==============================
+vault_pair           release 1.1 (SS / TT / FF)      vault_pair_15 (SS / TT / FF)
+===================  ==============================  ==============================
+setup, func          +4.3 / +46.4 / +71.6 ps         +4.1 / +46.5 / +71.6 ps
+hold, func           +22.7 / +13.8 / +7.9 ps         +22.5 / +13.6 / +7.8 ps
+hold, shift          +13.2 / +3.3 / +3.6 ps          +14.2 / +4.0 / +3.6 ps
+static IR drop       0.58%                           0.58%
+power at TT          26.2 mW                         26.1 mW
+===================  ==============================  ==============================
+
 
 Open items
 ----------

@@ -171,3 +171,5 @@ xbar_34,xbar,5_2_route,30.2,0.0,4.8,,0,72544
 xbar_34,xbar,5_3_eco,30.3,0.0,8.1,,0,72584
 xbar_34,xbar,5_4_leakage,12.1,0.0,8.1,,,72584
 xbar_34,xbar,6_final,12.1,0.0,8.1,,,72584
+xbar_35,xbar,5_4_leakage,12.1,0.0,8.1,,,72584
+xbar_35,xbar,6_final,12.1,0.0,8.1,,,72584

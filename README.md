@@ -61,7 +61,8 @@ run alone and `make power-targets`:
 | partition's logic leakage at SS (25% lower) | 754 uW | 610 uW (-19.2%, missed) |
 | crossbar in all | 403.9 mW | 393.1 mW |
 
-These layouts have had no whole sign-off. VCLK1's skew at SS is 84.7 ps against 60 ps there
+The partition's layout (run vault_pair_15) gives SIGNOFF PASS with 29 checks in a whole sign-off;
+the top's layouts have had none. VCLK1's skew at SS is 84.7 ps against 60 ps there
 (`make xbar-clock-check` fails), because the shift-window pad at `u_pair1/vclk` delays the
 functional vault clock too. The two missed power targets, the skew and an equivalence run
 without an answer stand in `signoff/pending` with their causes.
