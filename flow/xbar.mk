@@ -122,7 +122,7 @@ $(XBAR_BUILD)/reports/shift_hold_%.tsv $(XBAR_BUILD)/reports/shift_window_%.tsv:
 
 # Repair on extracted wires, routing what it changes
 $(XBAR_KEYS)/eco.key: $(XBAR_BUILD)/5_2_route.odb $(XBAR_SHIFT_TABLES) $(XBAR_WINDOW_TABLES) $(XBAR_LAYOUT_INPUTS) \
-		flow/lib/clock.tcl flow/lib/shift_pad.tcl flow/xbar/window_pad.tcl flow/xbar/eco.tcl FORCE
+		flow/lib/clock.tcl flow/lib/tree.tcl flow/lib/shift_pad.tcl flow/xbar/window_pad.tcl flow/xbar/eco.tcl FORCE
 	$(xbar_key)
 
 $(XBAR_BUILD)/5_3_eco.odb: $(XBAR_KEYS)/eco.key

@@ -7,6 +7,19 @@ set ::clock_tree_built 1
 set stage 5_3_eco
 xbar_open $block_dir/5_2_route.odb {SS FF}
 
+# Delay each partition copy's early shift-clock pin until its pairs keep 5 ps inside the window
+# A vault pin's pad goes on its vault mux's SCLK leg, so that the functional vault clock keeps its
+# skew: on run xbar_34 a buffer at u_pair1/vclk for 6.4 ps took VCLK1's skew from 52.8 to 84.7 ps
+# against the target of 60 ps. The leg delays the top's vault registers in the shift mode too, and
+# the shift-hold pads below take that on their targets there.
+# Each top layout moves the spread of a copy's three pins by up to 56 ps (records of runs xbar_16
+# and xbar_17), and run xbar_17 missed the window by 7.0 ps at one copy's core and vault pins.
+source flow/lib/tree.tcl
+source flow/lib/shift_pad.tcl
+source flow/xbar/window_pad.tcl
+window_pad [flow_env SHIFT_WINDOW_TARGET 5] [lmap corner {SS TT FF} { file join $report_dir shift_window_$corner.tsv }] \
+    BUFx4_ASAP7_75t_R
+
 # Pad the shift-mode hold misses with delay cells
 # In shift every tree runs on SCLK through its clock mux, and the functional repair sees none of
 # these paths: crossings whose first synchronizer stage sits on a later tree, reset and data pins
@@ -24,16 +37,13 @@ xbar_open $block_dir/5_2_route.odb {SS FF}
 # parasitics and on this extraction, the first stages read up to 17.3 ps worse, every other
 # endpoint at most 9.9 ps (4.4 ps at the 99th percentile), and u_link0's visible_gray[4] crossing
 # failed sign-off by 0.2 ps with 15.0 ps here.
-source flow/lib/shift_pad.tcl
-shift_pad [list *_sync.stage1* [flow_env SHIFT_CROSSING_TARGET 25] * [flow_env SHIFT_HOLD_TARGET 12]] \
-    [lmap corner {SS TT FF} { file join $report_dir shift_hold_$corner.tsv }]
-
-# Delay each partition copy's early shift-clock pin until its pairs keep 5 ps inside the window
-# Each top layout moves the spread of a copy's three pins by up to 56 ps (records of runs xbar_16
-# and xbar_17), and run xbar_17 missed the window by 7.0 ps at one copy's core and vault pins.
-source flow/xbar/window_pad.tcl
-window_pad [flow_env SHIFT_WINDOW_TARGET 5] [lmap corner {SS TT FF} { file join $report_dir shift_window_$corner.tsv }] \
-    BUFx4_ASAP7_75t_R
+set shift_targets {}
+dict for {pair delay} $::window_pad_legs {
+    lappend shift_targets u_strip${pair}.*_sync.stage1* [expr {[flow_env SHIFT_CROSSING_TARGET 25] + $delay}] \
+        u_strip${pair}.* [expr {[flow_env SHIFT_HOLD_TARGET 12] + $delay}]
+}
+lappend shift_targets *_sync.stage1* [flow_env SHIFT_CROSSING_TARGET 25] * [flow_env SHIFT_HOLD_TARGET 12]
+shift_pad $shift_targets [lmap corner {SS TT FF} { file join $report_dir shift_hold_$corner.tsv }]
 
 # Repair the slew of the test pins' nets
 # scan_en, test_mode and the scan inputs are held by case analysis in both modes, so no timed

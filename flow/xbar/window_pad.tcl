@@ -7,8 +7,9 @@
 # clock buffers in front of it until their early delay covers the shortfall, at SS and, at FF,
 # also TT's, since a buffer is slower at TT than at FF. The pins that the delayed pin captures
 # from must keep the target with the buffers' late delay, at SS and at FF, and at TT with SS's,
-# or the stage stops. The buffers delay the pin in the functional mode too, where the routed
-# repair that follows times them.
+# or the stage stops. A core or ring pin's buffers delay the pin in the functional mode too, where
+# the routed repair that follows times them. A vault pin's buffers go on its vault mux's SCLK leg,
+# which the functional clock does not pass, and their delay is the cells' own.
 
 # Read a corner's window table as a dict: {copy launch capture} -> margin (ps)
 proc window_pad_read {table} {
@@ -45,7 +46,7 @@ proc window_pad_arrival {pin corner} {
     return [clock_arrival_at $pin $clock $corner]
 }
 
-proc window_pad {target tables cell} {
+proc window_pad {target tables cell {leg_cell BUFx2_ASAP7_75t_SL}} {
     lassign $tables ss_table tt_table ff_table
     set margins [dict create SS [window_pad_read $ss_table] TT [window_pad_read $tt_table] FF [window_pad_read $ff_table]]
 
@@ -97,6 +98,27 @@ proc window_pad {target tables cell} {
     for {set round 1} {$round <= 4 && [dict size $left]} {incr round} {
         dict for {pin need} $left {
             lassign [split $pin /] copy pin_name
+            if {$pin_name eq "vclk"} {
+                # A vault pin's pad goes on its mux's SCLK leg, which only the shift mode passes
+                set mux [tree_mux vclk[string index $copy end]]
+                lassign [[$mux findITerm B1] getAvgXY] - x y
+                set name window_pad_$count
+                # The clock stage holds the muxes and their SCLK legs
+                set leg_net [get_nets -of_objects [get_pins "[$mux getName]/B1"]]
+                unset_dont_touch [get_cells [$mux getName]]
+                unset_dont_touch $leg_net
+                set buffer [insert_buffer -buffer_cell $leg_cell -load_pins [get_pins "[$mux getName]/B1"] \
+                    -location [list [expr {double($x) / $units}] [expr {double($y) / $units + 1.0}]] \
+                    -buffer_name $name -net_name ${name}_net]
+                set_dont_touch [get_cells [$mux getName]]
+                set_dont_touch $leg_net
+                if {[catch {get_full_name $buffer} buffer_name]} {
+                    set buffer_name [$buffer getName]
+                }
+                dict lappend cells $pin $buffer_name
+                incr count
+                continue
+            }
             set inst [$block findInst $copy]
             set box [$inst getBBox]
             set iterm [$inst findITerm $pin_name]
@@ -128,6 +150,16 @@ proc window_pad {target tables cell} {
         dict for {pin need} $left {
             set short 0
             foreach corner {SS FF} {
+                if {[string match */vclk $pin]} {
+                    # The functional clock does not pass the SCLK leg: take the cells' early delays,
+                    # and their late ones by the constraints' derates
+                    set early 0.0
+                    foreach name [dict get $cells $pin] {
+                        set early [expr {$early + [shift_pad_delay [get_cells $name] $corner]}]
+                    }
+                    dict set added $pin $corner [list $early [expr {$early / 0.95 * 1.05}]]
+                    continue
+                }
                 lassign [dict get $before $pin $corner] early0 late0
                 lassign [window_pad_arrival $pin $corner] early late
                 dict set added $pin $corner [list [expr {$early - $early0}] [expr {$late - $late0}]]
@@ -169,6 +201,13 @@ proc window_pad {target tables cell} {
     }
     close $file
     set_dont_touch [get_cells window_pad_*]
+    # The shift-only delay that each vault clock's registers at the top take from its pad, at SS
+    set ::window_pad_legs [dict create]
+    dict for {pin need} $needs {
+        if {[string match */vclk $pin]} {
+            dict set ::window_pad_legs [string index [lindex [split $pin /] 0] end] [lindex [dict get $added $pin SS] 1]
+        }
+    }
     return $count
 }
 
