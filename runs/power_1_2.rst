@@ -194,6 +194,36 @@ power at TT          26.2 mW                         26.1 mW
 ===================  ==============================  ==============================
 
 
+The vault pins' shift-window pad
+--------------------------------
+
+On xbar_34 the shift-window pad of the routed repair put one BUFx4 (38.9 to 43.8 ps at SS) at
+``u_pair1/vclk``, whose vault-to-core spread in the shift mode was 141.4 ps against a window of
+140 ps at SS. The buffer delayed the functional vault clock as well, and VCLK1's skew at SS came
+to 84.7 ps against 60 ps, where every other vault clock stood at 52.8 ps. Release 1.1's top
+needed no pad at a vault pin. A vault pin's pad now goes on its vault mux's SCLK leg, which only
+the shift mode passes (commit ffbd721), with a BUFx2 of SLVT whose delay is taken from the cell.
+The leg also delays the top's vault registers in the shift mode, so the pad runs ahead of the
+shift-hold pads, which raise their targets at that strip's registers by the leg's late delay
+(15.4 ps at SS): 544 register pins took delay cells, against 282 on xbar_34.
+
+Run xbar_36 (the routed top of xbar_34, repaired again):
+
+==========================================  ==================  ==================
+own check, final layout                      xbar_34 / xbar_35   xbar_36
+==========================================  ==================  ==================
+VCLK1 skew at SS                             84.7 ps (FAIL)      52.8 ps
+shift window, least margin (SS / TT / FF)    -                   12.4 / 20.4 / 24.2 ps
+shift hold at registers (SS / TT / FF)       +22.9 / +17.5 /     +23.1 / +17.5 /
+                                             +11.5 ps            +11.5 ps
+hold buffers, share of cell area             2.24%               2.40%
+setup at SS (flow)                           +12.1 ps            +12.1 ps
+logic leakage at SS                          1,342.8 uW          1,351.9 uW
+==========================================  ==================  ==================
+
+Every own check of the top's final layout passes on xbar_36 (clock, shift hold, shift window,
+SLVT and hold-buffer shares). Its sign-off and power were not run.
+
 Open items
 ----------
 
@@ -201,10 +231,6 @@ Open items
   that the breakdown put near the target, did not route (three layouts).
 - The partition's logic leakage at SS misses its target (609.7 against 565.6 uW); the LVT trees
   that met it broke the top's vault clock skew.
-- VCLK1's skew at SS is 84.7 ps on run xbar_34 (make xbar-clock-check fails). The routed top's
-  shift-window pad puts one buffer (38.9 ps at SS) at ``u_pair1/vclk`` for the 6.4 ps that the
-  pin lacked in the shift mode, and the buffer delays the functional vault clock too; every other
-  vault clock is at 52.8 ps. Release 1.1's top needed no pad at a vault pin. The pad belongs on
-  the vault mux's SCLK leg, with the shift-hold pads taken again after it; that was not done.
 - ``make equivalence-release`` ends with no answer (budget of 868 s used up).
-- No whole sign-off, no flat timing and no hand-off views of these layouts were run.
+- No whole sign-off of the top, no flat timing and no hand-off views of these layouts were run
+  to the end of this record's last commit.

@@ -173,3 +173,6 @@ xbar_34,xbar,5_4_leakage,12.1,0.0,8.1,,,72584
 xbar_34,xbar,6_final,12.1,0.0,8.1,,,72584
 xbar_35,xbar,5_4_leakage,12.1,0.0,8.1,,,72584
 xbar_35,xbar,6_final,12.1,0.0,8.1,,,72584
+xbar_36,xbar,5_3_eco,30.3,0.0,8.1,,0,72599
+xbar_36,xbar,5_4_leakage,12.1,0.0,8.1,,,72599
+xbar_36,xbar,6_final,12.1,0.0,8.1,,,72599
