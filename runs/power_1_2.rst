@@ -224,8 +224,29 @@ logic leakage at SS                          1,342.8 uW          1,351.9 uW
 Every own check of the top's final layout passes on xbar_36 (clock, shift hold, shift window,
 SLVT and hold-buffer shares). Its sign-off and power were not run.
 
+Whole sign-off of xbar_35
+-------------------------
+
+``signoff run signoff/xbar.toml -j 8`` on run xbar_35 (commit 8261062, the routed top before the
+vault pad's move to the SCLK leg), beside CI and after the partition's whole sign-off: every
+check that had reported when this record was last committed passed (lock, design, bench,
+coverage, mutants, gate-level simulation, equivalence, RTL, structure, crossings, placement,
+macros, grid, DRC, LVS, parasitics, corners, slack, electrical, power, clocks, constraints,
+exceptions, SDC) except the static IR drop:
+
+::
+
+   FAIL  ir           1 of 2 items passed, 5209 s
+           fail drop/VDD: 2.0861 % (at most 2), 14.6 mV at macro_clock_720148 (78.786, 258.93)
+
+Release 1.1's top dropped 1.75% on VDD. The worst point is a buffer macro's clock driver at the
+die's north edge between the link columns; its cause was not looked into. The verdict of the run
+and its last checks (routing, record) were not in when this record was last committed.
+
 Open items
 ----------
+
+- The top's static IR drop on VDD is 2.09% on xbar_35 against the 2% target.
 
 - The top's logic power misses release 1.2's target of 53.5 mW. The launch copies, the one idea
   that the breakdown put near the target, did not route (three layouts).

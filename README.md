@@ -62,9 +62,11 @@ run alone and `make power-targets`:
 | crossbar in all | 403.9 mW | 393.1 mW |
 
 The partition's layout (run vault_pair_15) gives SIGNOFF PASS with 29 checks in a whole sign-off;
-the top's layouts have had none. Every own check of the top's final layout passes (run xbar_36).
-The two missed power targets and an equivalence run without an answer stand in
-`signoff/pending` with their causes.
+a whole sign-off of the top's run xbar_35 failed the static IR drop on VDD (2.09% against 2%),
+the other checks that had reported passing. Every own check of the top's final layout passes on
+run xbar_36, the layout that HEAD builds. The two missed power targets and an equivalence run
+without an answer stand in `signoff/pending` with their causes. CI (`make ci`) passed all eleven
+steps on a fresh clone of 3c2cbd1 with an empty HOME, in 1,506 s.
 
 Cells are planned from each level's first synthesis at W = 2, the top of its range: about 16,100
 a partition (16,082) and 42,500 at the top (42,450), about 171,000 in all against the first
