@@ -229,7 +229,7 @@ Whole sign-off of xbar_35
 
 ``signoff run signoff/xbar.toml -j 8`` on run xbar_35 (commit 8261062, the routed top before the
 vault pad's move to the SCLK leg), beside CI and after the partition's whole sign-off: every
-check that had reported when this record was last committed passed (lock, design, bench,
+check passed (lock, design, bench,
 coverage, mutants, gate-level simulation, equivalence, RTL, structure, crossings, placement,
 macros, grid, DRC, LVS, parasitics, corners, slack, electrical, power, clocks, constraints,
 exceptions, SDC) except the static IR drop:
@@ -240,8 +240,19 @@ exceptions, SDC) except the static IR drop:
            fail drop/VDD: 2.0861 % (at most 2), 14.6 mV at macro_clock_720148 (78.786, 258.93)
 
 Release 1.1's top dropped 1.75% on VDD. The worst point is a buffer macro's clock driver at the
-die's north edge between the link columns; its cause was not looked into. The verdict of the run
-and its last checks (routing, record) were not in when this record was last committed.
+die's north edge between the link columns; its cause was not looked into. The run ended in
+90 min 42 s with SIGNOFF FAIL, 28 checks passed (routing, levels and goals among the last) and
+two failed, the IR drop and the record check, which holds a run to the figures that release
+1.1's run recorded in ``runs/signoff.csv``:
+
+::
+
+   fail cell_area_um2: 9620, recorded as 9899.6 (within 198)
+   fail power_mw: 393.12, recorded as 403.94 (within 8.08)
+   fail wire_length_um: 1.5854e+06, recorded as 1.6232e+06 (within 3.25e+04)
+
+Sign-off's power of the crossbar is 393.1 mW, as the breakdown's sum above. Setup slack is
++12.2 ps and hold slack +2.2 ps, the worst of both modes and all corners.
 
 Open items
 ----------

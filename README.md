@@ -62,8 +62,8 @@ run alone and `make power-targets`:
 | crossbar in all | 403.9 mW | 393.1 mW |
 
 The partition's layout (run vault_pair_15) gives SIGNOFF PASS with 29 checks in a whole sign-off;
-a whole sign-off of the top's run xbar_35 failed the static IR drop on VDD (2.09% against 2%),
-the other checks that had reported passing. Every own check of the top's final layout passes on
+a whole sign-off of the top's run xbar_35 failed the static IR drop on VDD (2.09% against 2%) and
+the record check against release 1.1's figures (power 393.1 against 403.9 mW), 28 checks passing. Every own check of the top's final layout passes on
 run xbar_36, the layout that HEAD builds. The two missed power targets and an equivalence run
 without an answer stand in `signoff/pending` with their causes. CI (`make ci`) passed all eleven
 steps on a fresh clone of 3c2cbd1 with an empty HOME, in 1,506 s.
