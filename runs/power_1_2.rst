@@ -254,11 +254,68 @@ two failed, the IR drop and the record check, which holds a run to the figures t
 Sign-off's power of the crossbar is 393.1 mW, as the breakdown's sum above. Setup slack is
 +12.2 ps and hold slack +2.2 ps, the worst of both modes and all corners.
 
+The static drop at the row ends beside the buffer macros
+--------------------------------------------------------
+
+On xbar_35 the worst point of the VDD map (``build/signoff/xbar/ir/VDD.voltage.csv``) was the
+west end of the top two rows in the channel between the link columns (x 77.6 to 84.2 um, y 258.9
+um). That row segment had one M5 pair, at x 82.5 um: the regular pair at x 77.1 um stands 0.5 um
+west of the rows, which stop 2.2 um short of the macros (the tap halo). Along the rail the
+voltage fell from 0.6932 V under the strap to 0.6854 V at the west end, about 2 mV/um, and the
+6.8 mV under the strap is the M2-to-M5 via stack (about 46 ohm) carrying the segment's current.
+Two clock cells share that end: a macro clock buffer (BUFx12f, 25 uW) that release 1.1 already
+had there (0.691 V, 1.27%) and link 0's new read-side clock gate (ICGx8DC, 24 uW). Every place
+over 1.2% in the map (VDD and VSS) was such a row end beside a buffer macro more than 1 um from
+the nearest pair, and so was release 1.1's worst (1.75%, the east end of the rows west of link
+1's macros, 4.9 um from its pair).
+
+The top's grid (``flow/xbar/power_grid.tcl``, commit 7d5639d) now finds every row end that
+faces a buffer macro, builds the grid, and adds one M5 pair within 1 um of each end that no
+regular pair reaches: six pairs, at x 27.4, 77.9, 83.5, 106.0, 111.6 and 134.1 um, which run
+the height of the core outside the partitions like the regular ones. It then builds again and
+stops if an end is still unfed; with the pairs left out, the floorplan stage stopped there, as it
+should. Run xbar_37 is xbar_36 with this grid (7 min 40 s from floorplan to GDS):
+
+==========================================  ==================  ==================
+figure                                       xbar_36             xbar_37
+==========================================  ==================  ==================
+first global route, overflow (tracks)        3,999 (xbar_34)     4,392 (M6 3,168,
+                                                                 M2 1,027, M5 4)
+setup at SS / hold at FF (flow, final)       +12.1 / +8.1 ps     +12.0 / +8.3 ps
+router violations after the routed repair    0                   0
+hold buffers, share of cell area             2.40%               3.30%
+logic leakage at SS (cells' Liberty)         1,351.9 uW          1,316.9 uW
+CCLK skew at SS (own clock check)            69.8 ps             115.1 ps
+RCLK skew at SS (own clock check)            36.5 ps             108.4 ps
+VCLK1 skew at SS                             52.8 ps             52.8 ps
+shift window, least margin (SS / TT / FF)    12.4 / 20.4 /       11.3 / 11.2 /
+                                             24.2 ps             8.9 ps
+shift hold at registers (SS / TT / FF)       +23.1 / +17.5 /     +19.6 / +16.0 /
+                                             +11.5 ps            +11.6 ps
+==========================================  ==================  ==================
+
+``signoff run signoff/xbar.toml --only power,ir -j 4`` on xbar_37 (17 min) passed both checks at
+0.84% on VDD and VSS. That run had no partition sign-off in its build folder, so it counted the
+partitions at nothing (183.5 mW in all against 393.1 mW) and its figure is not the whole drop;
+the channel's west end read 0.6968 V (0.46%) there. The release run's whole sign-off gives the
+drop with the partitions' power (record "Release 1.2").
+
+The grid moved cells, and the clock trees came out differently. The top's trees now reach the
+eastern partitions' core and ring pins earlier against their vault pins in the shift mode, and
+the routed repair's shift-window pads went on seven of their pins (``u_pair4`` to ``u_pair7``,
+24 to 59 ps at SS each), where xbar_36 needed one, on a vault pin's SCLK leg. A core or ring
+pin's pad also delays the functional clock, so CCLK's skew across the top's registers and the
+partitions' registers (own clock check, with the partitions' views) rose to 115.1 ps and RCLK's
+to 108.4 ps, within their 120 ps. The top's clock trees stay SLVT.
+
 Open items
 ----------
 
-- The top's static IR drop on VDD is 2.09% on xbar_35 against the 2% target.
-
+- The top's static IR drop on VDD was 2.09% on xbar_35 against the 2% target; the row-end pairs
+  of xbar_37 address it, and the release run's whole sign-off judges it.
+- The grid's new placement left CCLK and RCLK skew at 115.1 and 108.4 ps (limit 120), from the
+  shift-window pads on the eastern partitions' core and ring pins; their cause in the trees was
+  not looked into further.
 - The top's logic power misses release 1.2's target of 53.5 mW. The launch copies, the one idea
   that the breakdown put near the target, did not route (three layouts).
 - The partition's logic leakage at SS misses its target (609.7 against 565.6 uW); the LVT trees

@@ -176,3 +176,9 @@ xbar_35,xbar,6_final,12.1,0.0,8.1,,,72584
 xbar_36,xbar,5_3_eco,30.3,0.0,8.1,,0,72599
 xbar_36,xbar,5_4_leakage,12.1,0.0,8.1,,,72599
 xbar_36,xbar,6_final,12.1,0.0,8.1,,,72599
+xbar_37,xbar,4_cts,19.6,0.0,5.1,,,71973
+xbar_37,xbar,5_1_grt,12.8,0.0,6.5,4392,,72566
+xbar_37,xbar,5_2_route,5.3,0.0,5.1,,0,72566
+xbar_37,xbar,5_3_eco,25.0,0.0,8.3,,0,72632
+xbar_37,xbar,5_4_leakage,12.0,0.0,8.3,,,72632
+xbar_37,xbar,6_final,12.0,0.0,8.3,,,72632
