@@ -353,7 +353,9 @@ Power
 
 The supply nets are ``VDD`` and ``VSS``. The top's grid ends in M7 straps, 0.544 um wide, one
 ``VDD`` and ``VSS`` pair every 10.8 um, and these are the block's supply pins. Below them the
-grid has M6 and M5 straps at 5.4 um, M5 straps at 1.08 um over the SRAMs, and M1 and M2 rails.
+grid has M6 and M5 straps at 5.4 um, M5 straps at 1.08 um over the SRAMs, one more M5 pair
+within 1 um of each row end beside an SRAM that the regular straps leave further away, and M1
+and M2 rails.
 Each partition's own grid ends in M6 straps at 5.4 um, which the top joins to its M7 straps. The
 block routes no signal above M7, so connect your grid from M8 down onto the M7 straps over the
 whole area.
