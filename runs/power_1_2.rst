@@ -300,22 +300,27 @@ partitions at nothing (183.5 mW in all against 393.1 mW) and its figure is not t
 the channel's west end read 0.6968 V (0.46%) there. The release run's whole sign-off gives the
 drop with the partitions' power (record "Release 1.2").
 
-The grid moved cells, and the clock trees came out differently. The top's trees now reach the
-eastern partitions' core and ring pins earlier against their vault pins in the shift mode, and
-the routed repair's shift-window pads went on seven of their pins (``u_pair4`` to ``u_pair7``,
-24 to 59 ps at SS each), where xbar_36 needed one, on a vault pin's SCLK leg. A core or ring
-pin's pad also delays the functional clock, so CCLK's skew across the top's registers and the
-partitions' registers (own clock check, with the partitions' views) rose to 115.1 ps and RCLK's
-to 108.4 ps, within their 120 ps. The top's clock trees stay SLVT.
+The grid moved cells, and the clock stage's shift balance came out differently. That balance
+brings each mux's SCLK leg to the latest tree's mean arrival, on placement estimates; on xbar_37
+it put 17 BUFx2 on the leg of ``u_strip6``'s vault mux where xbar_36 had 15, and SCLK reached
+that mux 70 ps later (740.9 against 670.3 ps at SS, routed, before the routed repair). The
+eastern partitions' vault pins then trailed their core and ring pins beyond the window (-28.3 ps
+at ``u_pair6``, rclk to vclk, at SS), and the routed repair's shift-window pads went on seven
+core and ring pins of ``u_pair4`` to ``u_pair7`` (24 to 59 ps at SS each), where xbar_36 needed
+one, on a vault pin's SCLK leg. A core or ring pin's pad also delays the functional clock, so
+CCLK's skew across the top's registers and the partitions' registers (own clock check, with the
+partitions' views) rose to 115.1 ps and RCLK's to 108.4 ps, within their 120 ps. Taking buffers
+off the late vault legs in the routed repair, in place of padding the early pins, would keep the
+functional clocks as they were; release 1.2 does not do it. The top's clock trees stay SLVT.
 
 Open items
 ----------
 
 - The top's static IR drop on VDD was 2.09% on xbar_35 against the 2% target; the row-end pairs
   of xbar_37 address it, and the release run's whole sign-off judges it.
-- The grid's new placement left CCLK and RCLK skew at 115.1 and 108.4 ps (limit 120), from the
-  shift-window pads on the eastern partitions' core and ring pins; their cause in the trees was
-  not looked into further.
+- CCLK and RCLK skew stand at 115.1 and 108.4 ps (limit 120) on xbar_37, from shift-window pads
+  on the eastern partitions' core and ring pins, which the vault muxes' over-long SCLK legs made
+  necessary; the routed repair does not shorten a leg.
 - The top's logic power misses release 1.2's target of 53.5 mW. The launch copies, the one idea
   that the breakdown put near the target, did not route (three layouts).
 - The partition's logic leakage at SS misses its target (609.7 against 565.6 uW); the LVT trees
