@@ -7,10 +7,10 @@ record follows each idea from the breakdown to a layout and keeps what paid: thr
 on the routed layout of both levels, the east bank's gate on the eastern destination bits, clock
 gates on the link read side's request and stream registers, and rounds for any gain in the top's
 routed repair. The launch register split into a west and an east copy, the idea with the largest
-estimate, did not route, and the LVT clock trees were taken back. No whole sign-off of the
-result has been run; the figures below come from the flow's reports, from sign-off's power,
-slack, clock and electrical checks run alone (``signoff run ... --only``), and from the own
-checks.
+estimate, did not route, and the LVT clock trees were taken back. The figures below come from
+the flow's reports, from sign-off's checks run alone (``signoff run ... --only``) or whole, and
+from the own checks; the release run of the result, with both levels signed off, is in record
+"Release 1.2".
 
 Threshold recovery
 ------------------
@@ -316,15 +316,17 @@ functional clocks as they were; release 1.2 does not do it. The top's clock tree
 Open items
 ----------
 
-- The top's static IR drop on VDD was 2.09% on xbar_35 against the 2% target; the row-end pairs
-  of xbar_37 address it, and the release run's whole sign-off judges it.
+- The top's static IR drop on VDD was 2.09% on xbar_35 against the 2% target; with the row-end
+  pairs of xbar_37 the release run's whole sign-off reads 0.84% on VDD and 0.86% on VSS (record
+  "Release 1.2").
 - CCLK and RCLK skew stand at 115.1 and 108.4 ps (limit 120) on xbar_37, from shift-window pads
   on the eastern partitions' core and ring pins, which the vault muxes' over-long SCLK legs made
   necessary; the routed repair does not shorten a leg.
-- The top's logic power misses release 1.2's target of 53.5 mW. The launch copies, the one idea
-  that the breakdown put near the target, did not route (three layouts).
+- The top's logic power misses release 1.2's target of 53.5 mW (56.0 mW at the release run).
+  The launch copies, the one idea that the breakdown put near the target, did not route (three
+  layouts).
 - The partition's logic leakage at SS misses its target (609.7 against 565.6 uW); the LVT trees
   that met it broke the top's vault clock skew.
 - ``make equivalence-release`` ends with no answer (budget of 868 s used up).
-- No whole sign-off of the top, no flat timing and no hand-off views of these layouts were run
-  to the end of this record's last commit.
+- The whole sign-off, flat timing and hand-off views of the release layouts are in record
+  "Release 1.2".
