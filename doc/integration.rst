@@ -7,10 +7,12 @@ corner for the die's test and thermal-sensor controller. The link PHYs must stan
 west edge, the vault controllers along its south edge and the test controller in the notch. You
 supply every clock and reset from outside, and power from above over the whole block.
 
-Release 1.1 (commit 6a35021, layouts of runs vault_pair_12 and xbar_24) is signed off: in its
-release run (record "Release 1.1") both levels pass sign-off and every own check passes. Figures
-of sections below that name run xbar_11 come from an earlier signed-off layout (commit 96938d7)
-and were not measured again on the release layouts. See Known limits and open items.
+Release 1.2 (commit 184b0f5, layouts of runs vault_pair_15 and xbar_37) is signed off: in its
+release run (record "Release 1.2") both levels pass sign-off, and every own check passes except
+the check of release 1.2's own power targets, two of which are missed (see Power). Release 1.1 (commit 6a35021,
+runs vault_pair_12 and xbar_24) was the previous signed-off release. Figures of sections below
+that name run xbar_11 or xbar_24 come from earlier signed-off layouts and were not measured
+again on the release 1.2 layouts. See Known limits and open items.
 
 Pins
 ----
@@ -72,7 +74,7 @@ Clocks
 
 Every clock is asynchronous to every other. Each pin drives its own tree from a clock mux that
 selects ``sclk`` in test mode. The figures below are from flat timing of the release layouts
-(runs vault_pair_12 and xbar_24, record "Release 1.1") with the partitions' netlists and
+(runs vault_pair_15 and xbar_37, record "Release 1.2") with the partitions' netlists and
 parasitics. Latency is
 taken from the clock pin to every register clock pin of both levels, midway between early and
 late, with clock gates and SRAMs left out. Insertion is the latest of these.
@@ -92,36 +94,36 @@ late, with clock gates and SRAMs left out. Insertion is the latest of these.
      - ``cclk``
      - north
      - 709 ps
-     - 69.6 (46.1) ps
-     - 450.6 (292.7) ps
+     - 105.6 (74.4) ps
+     - 460.8 (302.3) ps
      - 120 ps, 650 ps
    * - LCLK0 to LCLK3
      - ``lclk0`` to ``lclk3``
      - west
      - 1066 ps
-     - 16.4 (19.6) ps
-     - 273.9 (185.1) ps
+     - 15.1 (20.9) ps
+     - 273.3 (179.2) ps
      - 60 ps, 380 ps
    * - VCLK0 to VCLK7
      - ``vclk0`` to ``vclk7``
      - south
      - 800 ps
-     - 47.3 (37.4) ps
-     - 233.9 (150.5) ps
+     - 47.3 (37.5) ps
+     - 231.3 (150.3) ps
      - 60 ps, 380 ps
    * - RCLK
      - ``rclk``
      - north
      - 10 ns
-     - 37.3 (27.7) ps
-     - 393.4 (260.0) ps
+     - 103.5 (55.7) ps
+     - 427.7 (271.2) ps
      - none
    * - SCLK
      - ``sclk``
      - notch
      - 10 ns
-     - 140.6 (116.1) ps
-     - 751.9 (438.9) ps
+     - 152.3 (109.7) ps
+     - 855.8 (478.6) ps
      - none
 
 Every port budget counts from the
@@ -364,32 +366,64 @@ The static IR-drop limit is 3% per rail in all, shared between the levels becaus
 add: 2% at the top (14 mV at 0.7 V) and 1% in a partition (7 mV). Sign-off feeds each net at its
 M7 pins, so the drop in your own grid above them is not part of the block's share.
 
-.. list-table:: Power and static IR drop
+.. list-table:: Power and static IR drop (release 1.2)
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 34 22 22 22
 
    * - figure
      - ``xbar``
      - ``vault_pair``
      - limit
-   * - power at TT (estimate)
-     - 403.9 mW
-     - 26.2 mW
+   * - power at TT, ``workload`` run (estimate)
+     - 392.5 mW (release 1.1: 403.9)
+     - 26.1 mW (26.2)
+     -
+   * - of it, SRAMs: views and adders (estimate)
+     - 95.5 + 32.0 mW, and the partitions' 8 x 20.2 mW
+     - 10.6 + 9.6 mW
+     -
+   * - of it, logic (own instances less SRAM views)
+     - 56.0 mW (66.8)
+     - 5.90 mW (5.97)
+     -
+   * - of the logic, clock trees with their gates
+     - 11.34 mW: CCLK 5.31, LCLK0-3 4.15, VCLK0-7 1.80, RCLK 0.06, SCLK 0.02
+     - 1.44 mW: CCLK 0.91, VCLK 0.52, RCLK 0.01
+     -
+   * - of the logic, data buffers and delay cells / registers / combinational
+     - 17.75 / 16.42 / 10.49 mW
+     - 0.62 / 2.24 / 1.59 mW
+     -
+   * - logic leakage, SS (100 C) / TT / FF
+     - 1,316.9 / 200.5 / 128.3 uW (SS at release 1.1: 3,345.3)
+     - 609.7 / 94.2 / 60.0 uW (754.2)
+     -
+   * - of it, SLVT cells
+     - 1,119.0 / 184.3 / 118.5 uW
+     - 518.4 / 85.5 / 55.0 uW
+     -
+   * - SRAM views' leakage, every corner (estimate)
+     - 2,062.4 uW
+     - 1,031.2 uW
      -
    * - static IR drop
-     - 1.75% on VDD (12.2 mV), 1.50% on VSS
+     - 0.84% on VDD (5.9 mV), 0.86% on VSS (6.0 mV)
      - 0.58% on VDD (4.0 mV), 0.54% on VSS
      - 2%, 1%
 
-The top's figure is the whole block, with each partition counted at its own 26.2 mW, of which its
-eight SRAMs take 20.2 mW (record "vault_pair: whole sign-off"). The figures are from the release
-run of release 1.1 (record "Release 1.1"). The activity comes from the
-testbench's ``workload`` run (all four links at one beat per link clock, random packets to
-random vaults), which sign-off simulates on the final netlist with extracted parasitics and CCLK
-at 1.41 GHz. The whole run counts, and the records give neither its length nor its toggle rates.
-The power figures rest on the SRAMs' typical-only Liberty views and the specification's 2.0 mW
-per 128x64 and 1.2 mW per 64x64 SRAM on top of them, so they are estimates. The worst drops of
-the two levels add up to 2.33% against the 3%.
+The top's figure is the whole block, with each partition counted at its own 26.1 mW, of which its
+eight SRAMs take 20.2 mW. The figures are from the release run of release 1.2 (record "Release
+1.2"), split by ``make power-breakdown``, whose sums equal sign-off's. The activity comes from the
+testbench's ``workload`` run (seed 1; all four links at one beat per link clock, random packets
+to random vaults), which sign-off simulates on the final netlist with extracted parasitics and
+CCLK at 1.41 GHz (709.1 ps), over the whole run of 5,496.8 ns (7,751 core cycles), without cell
+delays, so glitch power is left out. In it each spine lane carries a valid beat in 60.5% of core
+cycles, and the spine's data nets toggle 0.24 times a core cycle on the mean west of the east
+bank and 0.12 times east of it. The power figures rest on the SRAMs' typical-only Liberty views
+and the specification's 2.0 mW per 128x64 and 1.2 mW per 64x64 SRAM on top of them, so they are
+estimates; the logic leakage rests on the cells' Liberty values alone. Take the hot corner's
+leakage (SS, 100 C) for the thermal budget. The worst drops of the two levels add up to 1.44%
+against the 3%.
 
 Notch for the test and thermal-sensor controller
 ------------------------------------------------
@@ -412,14 +446,16 @@ Known limits and open items
    * - item
      - figure
      - run or record
-   * - The top's timing view read back against the routed top: one link data input's setup at
-       SS. Every port is within 12 ps at FF.
-     - 12.5 ps apart, the view pessimistic
-     - run xbar_24, record "Release 1.1"
-   * - First global route over its adjusted capacity. Every edge still has free tracks.
-     - 3,614 tracks on 2,791 gcell edges
-     - runs xbar_19, xbar_20 and xbar_24 (the same stages up to global routing), record "xbar:
-       global route and the spine's congestion"
+   * - The top's timing view read back against the routed top at SS: 145 link input checks
+       more than 12 ps apart, setup pessimistic and hold optimistic. Every port is within 12 ps
+       at FF.
+     - up to 25.3 ps (setup) and 18.9 ps (hold) apart
+     - run xbar_37, record "Release 1.2"
+   * - First global route over its adjusted capacity. Detailed routing closes with no
+       violation.
+     - 4,392 tracks (M6 3,168, M2 1,027)
+     - run xbar_37; 3,614 tracks on runs xbar_19, xbar_20 and xbar_24, record "xbar: global
+       route and the spine's congestion"
    * - The DRC deck runs on the windows that sign-off picks.
      - 287 of 1,431 windows
      - record "Both levels: whole sign-off from one make signoff"
@@ -495,7 +531,8 @@ A view counts its budgets from the clock at its pin, and its arcs hold the block
 Read back under the top's own constraints, the top's slow functional view gives the routed top's
 port slacks once the top's clock arrival at its reference register is added and its
 reconvergence credit against that register is taken off. The figures below come from that
-read-back on the layouts built at commit 8f1bcf2 (record "Hand-off views"). Note the following
+read-back on the layouts built at commit 8f1bcf2 (record "Hand-off views"), and on release
+1.2's where a bullet says so. Note the following
 limits of the views:
 
 * An output port gets no reconvergence credit through a view, so its setup and hold slack read
@@ -503,11 +540,13 @@ limits of the views:
   ports at SS.
 * An input pin's view holds the whole wire to its first buffer as one capacitance, so your
   driver's delay into it differs from its delay into the routed wire. On the link pins of the
-  release 1.1 layout (run xbar_24) setup reads up to 12.5 ps worse and hold up to 10.8 ps better
-  than in the top's own timing at SS (12.1 and 10.3 ps on xbar_20; 21.2 ps better and 15.6 ps
-  worse on xbar_17). Keep 25 ps of
-  setup and 15 ps of hold margin on the ``link<L>_data`` inputs when you time the chip with the
-  top's view.
+  release 1.2 layout (run xbar_37) setup reads up to 25.3 ps worse and hold up to 18.9 ps better
+  than in the top's own timing at SS, both at ``link3_data[14]``; 145 port checks are more than
+  12 ps apart, every one at a link input. At FF every port check is within 12 ps. Release 1.1's
+  layout (run xbar_24) was 12.5 ps worse and 10.8 ps better (21.2 ps better and 15.6 ps worse on
+  xbar_17). Keep 26 ps of setup and 19 ps of hold margin on the ``link<L>_data``,
+  ``link<L>_start`` and ``link<L>_valid`` inputs when you time the chip with the top's slow view,
+  or take their hold from the FF view or from the top's parasitics.
 * In the shift mode the partition's window at its three clock pins is left out of its views,
   which carry one clock on the three pins.
 * The reset pins (``crst_n``, ``rrst_n``, ``lrst<L>_n``, ``vrst<P>_n``) are bounded with
