@@ -6,7 +6,7 @@ hand them to the vault controllers, with the source link written into each heade
 regenerated. It is built in ASAP7 at 1.41 GHz as two levels: the top `xbar` and the partition
 `vault_pair`, which is placed eight times along the south edge and holds two vault ports each.
 
-![Routed top level, run xbar_24](doc/img/xbar_route.png)
+![Routed top level, run xbar_37](doc/img/xbar_route.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and [doc/integration.rst](doc/integration.rst) says what
@@ -15,87 +15,87 @@ protocol model [doc/model.rst](doc/model.rst).
 
 ## Status
 
-**Release 1.1 is commit 6a35021, and both levels are signed off.** Its release run (record
-"Release 1.1", run on 2026-12-25) built both levels from RTL on a clean clone with an empty
-build folder (runs vault_pair_12 and xbar_24), ran `make signoff`, then `make handoff` and the
+**Release 1.2 is commit 184b0f5, and both levels are signed off.** Its release run (record
+"Release 1.2", run on 2026-12-26) built both levels from RTL on a clean clone with an empty
+build folder (runs vault_pair_15 and xbar_37), ran `make signoff`, then `make handoff` and the
 views' read-back checks:
 
 - `vault_pair`: SIGNOFF PASS, 28 checks.
 - `xbar`: SIGNOFF PASS, 29 checks.
-- All twelve own checks pass, among them the shift window between the levels (least margin
-  25.4 ps, at FF) and flat timing in both modes at SS, TT and FF.
+- Twelve of the thirteen own checks pass, among them the shift window between the levels (least
+  margin 8.9 ps, at FF) and flat timing in both modes at SS, TT and FF. `power-targets` fails:
+  two of release 1.2's four power targets are missed, and both stand in `signoff/pending`.
 - `make handoff` built every view of both levels. The partition's views read back into the top
-  give its figures within 0.05 ps; the top's views read back within 12 ps at every port at FF,
-  and at every port but one at SS (`link3_data[243]` setup, 12.5 ps apart, the view on the
-  safe side).
+  give its figures within 0.05 ps, and the top's views read back within 12 ps at every port at
+  FF; at SS 145 link input checks are more than 12 ps apart (setup up to 25.3 ps worse through
+  the view, hold up to 18.9 ps better, both at `link3_data[14]`), a listed miss.
 - The release bars (`signoff run signoff/<level>.toml --release`, after the recording run)
   give SIGNOFF PASS at both levels: 29 checks for `vault_pair` and 30 for `xbar`, the
   comparison with the recorded figures among them.
 
-Release 1.0 (commit 6ead7de, record "Release 1.0") was not signed off: the top failed a
-crossing check (a synchronizer's first stage fed a scan lockup latch) and a clock check (a scan
-chain's end register 40.0 ps from CCLK's mean arrival). The top's route stage now mends both at
-their cause (runs xbar_22 and xbar_23). A whole sign-off of xbar_23 then missed slack by 0.5 ps
-(setup) and 0.2 ps (shift hold), because sign-off's extraction reads some paths worse than the
-flow's, the crossings' first stages by up to 17.3 ps in the shift mode; the routed repair's
-margins now cover the measured offsets (run xbar_24).
+Release 1.2 gives back power that release 1.1 spends for nothing (record "Power recovery for
+release 1.2"): the routed layouts of both levels raise cells from SLVT to LVT and RVT where slack
+allows, the spine's east bank holds its beat while the lane carries a beat for the west, the link
+read side's request and stream registers are clock gated, and the top's power grid feeds the row
+ends beside the buffer macros (the drop had reached 2.09% there). Power at TT on the `workload`
+run, logic leakage at SS and the static drop, from the two release runs' sign-off and `make
+power-targets` (record "Power at release 1.1" and record "Release 1.2" split the power by unit,
+group, clock tree and threshold):
+
+| figure (release 1.2's target) | release 1.1 | release 1.2 |
+|---|---|---|
+| crossbar in all (estimate: typical-only SRAM views) | 403.9 mW | 392.5 mW |
+| a partition in all (estimate) | 26.2 mW | 26.1 mW |
+| top's logic power (20% lower) | 66.8 mW | 56.0 mW (-16.2%, missed) |
+| partition's logic power (no higher) | 5.97 mW | 5.90 mW (-1.1%) |
+| top's logic leakage at SS (25% lower) | 3,345 uW | 1,317 uW (-60.6%) |
+| partition's logic leakage at SS (25% lower) | 754 uW | 610 uW (-19.2%, missed) |
+| top's static IR drop, worst rail | 1.75% | 0.86% |
 
 What stays open is in `signoff/pending`, as rows of the project's own, with figure and cause:
-the top's first global route is over its adjusted capacity by 3,614 tracks (detailed routing
-closes with no violation), and the top's slow timing view is 12.5 ps from the layout at one port.
-CI (`make ci`) passed all eleven steps on a fresh clone of 6a35021 with an empty HOME, in
-1,502 s. Release 1.1 builds from commit 6a35021; the commits after it work toward release 1.2.
+the two missed power targets (three attempts each, record "Power recovery for release 1.2"),
+the top's first global route over its adjusted capacity by 4,392 tracks (detailed routing closes
+with no violation), the top's slow timing view (145 link input checks more than 12 ps from the
+layout), and the comparison with release 1.1 under the destination mask, which ends with no answer (`make spine-compare`, a
+simulation, finds every port equal on every bench run). CCLK and RCLK skew stand at 115.1 and
+108.4 ps of their 120 ps, from shift-window pads on the eastern partitions' core and ring pins.
+CI (`make ci`) passed all eleven steps with an empty HOME on fresh clones of 184b0f5 (1,592 s)
+and of 17c2d34 (1,567 s), the last commit before the release's records; the commits after
+184b0f5 change documents, pictures, recorded figures and the pending rows' texts.
 
-**Release 1.2 is in progress** (record "Power recovery for release 1.2"). It gives back power
-that release 1.1 spends for nothing: the routed layouts of both levels raise cells from SLVT to
-LVT and RVT where slack allows, the spine's east bank holds its beat while the lane carries a
-beat for the west, and the link read side's request and stream registers are clock gated. On the
-layouts of commit aa511be (runs vault_pair_15 and xbar_34), measured by sign-off's power check
-run alone and `make power-targets`:
-
-| figure at TT, workload run (release 1.2's target) | release 1.1 | release 1.2 layouts |
-|---|---|---|
-| top's logic power (20% lower) | 66.8 mW | 56.5 mW (-15.5%, missed) |
-| partition's logic power (no higher) | 5.97 mW | 5.90 mW |
-| top's logic leakage at SS (25% lower) | 3,345 uW | 1,340 uW (-59.9%) |
-| partition's logic leakage at SS (25% lower) | 754 uW | 610 uW (-19.2%, missed) |
-| crossbar in all | 403.9 mW | 393.1 mW |
-
-The partition's layout (run vault_pair_15) gives SIGNOFF PASS with 29 checks in a whole sign-off;
-a whole sign-off of the top's run xbar_35 failed the static IR drop on VDD (2.09% against 2%) and
-the record check against release 1.1's figures (power 393.1 against 403.9 mW), 28 checks passing. Every own check of the top's final layout passes on
-run xbar_36, the layout that HEAD builds. The two missed power targets and an equivalence run
-without an answer stand in `signoff/pending` with their causes. CI (`make ci`) passed all eleven
-steps on a fresh clone of 3c2cbd1 with an empty HOME, in 1,506 s.
+**Release 1.1 is commit 6a35021**, the previous signed-off release (record "Release 1.1", run on
+2026-12-25): SIGNOFF PASS at both levels (28 and 29 checks), all twelve own checks passing, and
+the release bars passing at both levels. Release 1.0 (commit 6ead7de, record "Release 1.0") was
+not signed off. Each release builds from its own commit.
 
 Cells are planned from each level's first synthesis at W = 2, the top of its range: about 16,100
 a partition (16,082) and 42,500 at the top (42,450), about 171,000 in all against the first
 estimate of 272,000, with nothing padded or cut to approach it. The locked limits are twice
 those counts.
 
-Measured at the release run of release 1.1 (commit 6a35021) unless the row names another run:
+Measured at the release run of release 1.2 (commit 184b0f5) unless the row names another run:
 
 | target (specification) | vault_pair | xbar | run |
 |---|---|---|---|
-| setup, func, SS / TT / FF | +4.3 / +46.4 / +71.6 ps | +9.0 / +144.2 / +173.7 ps | release sign-off |
-| hold, func, SS / TT / FF | +22.7 / +13.8 / +7.9 ps | +25.3 / +12.2 / +3.45 ps | release sign-off |
-| hold, shift, SS / TT / FF | +13.2 / +3.3 / +3.6 ps | +25.9 / +16.9 / +9.5 ps | release sign-off |
-| flat timing, both levels | pass; hold at partition endpoints, func / shift at FF: +7.9 / +7.9 ps | pass; hold at top endpoints, func / shift at FF: +3.5 / +9.5 ps | release run, own check |
-| shift window at the partitions' pins | | pass, least margin 32.2 / 28.9 / 25.4 ps (SS / TT / FF) | release run, own check |
-| hold buffers under 7% of cell area | 4.64% | 2.25% | release run |
-| SLVT at most 35% of cells | 29.13% | 29.56% | release run |
-| CCLK port registers within 5% of the period of the mean | pass, 5.1 ps | pass, 15.5 ps | release sign-off |
+| setup, func, SS / TT / FF | +4.1 / +46.5 / +71.6 ps | +10.1 / +140.2 / +187.4 ps | release sign-off |
+| hold, func, SS / TT / FF | +22.5 / +13.6 / +7.8 ps | +20.2 / +15.9 / +9.8 ps | release sign-off |
+| hold, shift, SS / TT / FF | +14.2 / +4.0 / +3.6 ps | +20.2 / +16.1 / +10.0 ps | release sign-off |
+| flat timing, both levels | pass; hold at partition endpoints, func / shift at FF: +7.8 / +7.8 ps | pass; hold at top endpoints, func / shift at FF: +9.8 / +10.0 ps | release run, own check |
+| shift window at the partitions' pins | | pass, least margin 11.3 / 11.2 / 8.9 ps (SS / TT / FF) | release run, own check |
+| hold buffers under 7% of cell area | 4.64% | 3.30% | release run |
+| SLVT at most 35% of cells | 21.00% | 8.62% | release run |
+| CCLK port registers within 5% of the period of the mean | pass, 5.1 ps | pass, 12.1 ps | release sign-off |
 | synchronizers keep to their scheme | pass | pass | release sign-off |
-| CCLK skew 120 ps, insertion 650 ps | 10.4 ps, 167.9 ps (SS) | 68.7 ps, 441.6 ps (SS, partitions from their views) | clock checks, release run |
-| LCLK, VCLK skew 60 ps, insertion 380 ps | VCLK 47.2 ps, 165.6 ps (SS) | VCLK 52.8 ps, 238.6 ps; LCLK 15.3 ps, 268.7 ps (SS) | clock checks, release run |
-| static IR drop (1% partition, 2% top) | 0.58% | 1.75% | release sign-off |
+| CCLK skew 120 ps, insertion 650 ps | 10.4 ps, 167.9 ps (SS) | 115.1 ps, 465.2 ps (SS, partitions from their views; 105.6 ps flat) | clock checks, release run |
+| LCLK, VCLK skew 60 ps, insertion 380 ps | VCLK 47.2 ps, 165.6 ps (SS) | VCLK 52.8 ps, 236.3 ps; LCLK 12.8 ps, 268.1 ps (SS) | clock checks, release run |
+| static IR drop (1% partition, 2% top) | 0.58% | 0.86% | release sign-off |
 | outline at RTL freeze (7,300 / 137,300 um2) | 7,276.9 um2 | 137,183 um2 | release sign-off |
-| cells (limit 32,200 / 85,000) | 16,082 | 42,450 | synthesis |
-| power at TT, workload run | 26.2 mW | 403.9 mW | release sign-off |
+| cells (limit 32,200 / 85,000) | 16,082 | 42,457 | synthesis |
+| power at TT, workload run (estimate) | 26.1 mW | 392.5 mW | release sign-off |
 | link rate, one beat per link clock | 100% | 100% | bench, workload |
 | DRC, LVS | pass, pass | pass, pass | release sign-off |
 | routing | pass | pass | release sign-off |
-| router violations | 0 | 0 | flow, vault_pair_12 and xbar_24 |
+| router violations | 0 | 0 | flow, vault_pair_15 and xbar_37 |
 
 ## Building
 
