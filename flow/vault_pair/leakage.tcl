@@ -23,6 +23,14 @@ set held [vt_shift_registers [lmap corner {SS TT FF} { file join $report_dir shi
     {*_sync.stage* *_sync.q*}]
 vt_recover 12 6 {100 60 40 25 15} $held
 
+# Then try the cells that the steps left, one at a time, and keep each swap whose paths keep both
+# margins. Cells taken back early stay frozen in the steps, with many of their neighbours raised at
+# the time; alone, many of them fit.
+# The refinement leaves the cells on the port paths as they are: on run vault_pair_16 it raised
+# them too, the views' setup arcs at the spine inputs grew by up to 44 ps (7 ps on the mean), and
+# the top, whose spine paths into the partitions are its closest, needed 4,600 more cells to close.
+vt_refine 12 6 3 [dict merge $held [vt_port_cells]]
+
 write_db $block_dir/$stage.odb
 report_clock_trees $stage
 report_stage $stage

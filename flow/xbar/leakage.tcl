@@ -22,6 +22,14 @@ set held [vt_shift_registers [lmap corner {SS TT FF} { file join $report_dir shi
     {*_sync.stage* *_sync.q*}]
 vt_recover 12 6 {100 60 40 25 15} $held
 
+# Then try the cells that the steps left, one at a time, and keep each swap whose paths keep both
+# margins. Cells taken back early stay frozen in the steps, with many of their neighbours raised at
+# the time; alone, many of them fit.
+# The cells on the port paths stay as they are, so that the top's timing views keep their arcs:
+# in the partition, raising them grew the views' setup arcs at the spine inputs by up to 44 ps
+# (run vault_pair_16).
+vt_refine 12 6 3 [dict merge $held [vt_port_cells]]
+
 write_db $block_dir/$stage.odb
 report_clock_trees $stage
 report_stage $stage
