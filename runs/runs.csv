@@ -182,3 +182,26 @@ xbar_37,xbar,5_2_route,5.3,0.0,5.1,,0,72566
 xbar_37,xbar,5_3_eco,25.0,0.0,8.3,,0,72632
 xbar_37,xbar,5_4_leakage,12.0,0.0,8.3,,,72632
 xbar_37,xbar,6_final,12.0,0.0,8.3,,,72632
+vault_pair_16,vault_pair,5_4_leakage,2.9,0.0,7.9,,,4883
+vault_pair_16,vault_pair,6_final,2.9,0.0,7.9,,,4883
+xbar_38,xbar,3_place,-97.8,-898.0,,,,71593
+xbar_38,xbar,5_1_grt,-40.1,-233.7,6.9,2962,,73293
+xbar_38,xbar,5_2_route,-32.0,-105.9,-1.3,,2121,73293
+xbar_38,xbar,5_3_eco,-9.4,-9.4,7.6,,,73370
+xbar_39,xbar,5_1_grt,-52.4,-1102.6,,,,
+xbar_39,xbar,5_2_route,-46.9,-308.8,,,363,
+xbar_39,xbar,5_3_eco,18.9,0.0,6.2,,0,
+xbar_39,xbar,6_final,12.0,0.0,6.2,,,
+vault_pair_17,vault_pair,5_4_leakage,2.9,0.0,7.9,,,4883
+vault_pair_17,vault_pair,6_final,2.9,0.0,7.9,,,4883
+xbar_40,xbar,5_1_grt,12.8,0.0,6.5,4392,,72566
+xbar_40,xbar,5_2_route,5.3,0.0,5.1,,0,72566
+xbar_40,xbar,5_3_eco,25.0,0.0,8.3,,0,72632
+xbar_40,xbar,5_4_leakage,11.3,0.0,8.3,,,72632
+xbar_40,xbar,6_final,11.3,0.0,8.3,,,72632
+xbar_41,xbar,3_place,-151.1,-26056.2,,,,71671
+xbar_41,xbar,5_1_grt,17.9,0.0,6.7,4101,,72682
+xbar_41,xbar,5_2_route,39.4,0.0,5.7,,0,72682
+xbar_41,xbar,5_3_eco,39.5,0.0,9.5,,0,72732
+xbar_41,xbar,5_4_leakage,11.5,0.0,9.5,,,72732
+xbar_41,xbar,6_final,11.5,0.0,9.5,,,72732
