@@ -7,12 +7,16 @@ corner for the die's test and thermal-sensor controller. The link PHYs must stan
 west edge, the vault controllers along its south edge and the test controller in the notch. You
 supply every clock and reset from outside, and power from above over the whole block.
 
-Release 1.2 (commit 184b0f5, layouts of runs vault_pair_15 and xbar_37) is signed off: in its
-release run (record "Release 1.2") both levels pass sign-off, and every own check passes except
-the check of release 1.2's own power targets, two of which are missed (see Power). Release 1.1 (commit 6a35021,
-runs vault_pair_12 and xbar_24) was the previous signed-off release. Figures of sections below
-that name run xbar_11 or xbar_24 come from earlier signed-off layouts and were not measured
-again on the release 1.2 layouts. See Known limits and open items.
+Release 1.3 (commit fdce144, layouts of runs vault_pair_17 and xbar_40) is signed off: in its
+release run (record "Release 1.3") both levels pass sign-off, and every own check passes except
+the check of release 1.2's own power targets, one of which, the top's logic power, is missed
+(see Power). Its layouts are release 1.2's (commit 184b0f5, runs vault_pair_15 and xbar_37) with
+more cells raised to higher thresholds, the same footprints and wires, and the same timing views
+of the partition; release 1.2 is the previous signed-off release, and release 1.1 (commit
+6a35021, runs vault_pair_12 and xbar_24) the one before. Figures of sections below that name
+release 1.2's runs were measured on its layouts, which release 1.3 keeps but for thresholds;
+those that name run xbar_11 or xbar_24 come from earlier signed-off layouts and were not measured
+again. See Known limits and open items.
 
 Pins
 ----
@@ -74,7 +78,8 @@ Clocks
 
 Every clock is asynchronous to every other. Each pin drives its own tree from a clock mux that
 selects ``sclk`` in test mode. The figures below are from flat timing of the release layouts
-(runs vault_pair_15 and xbar_37, record "Release 1.2") with the partitions' netlists and
+(runs vault_pair_17 and xbar_40, record "Release 1.3"; release 1.2's flat timing gives the same
+clock figures) with the partitions' netlists and
 parasitics. Latency is
 taken from the clock pin to every register clock pin of both levels, midway between early and
 late, with clock gates and SRAMs left out. Insertion is the latest of these.
@@ -366,7 +371,7 @@ The static IR-drop limit is 3% per rail in all, shared between the levels becaus
 add: 2% at the top (14 mV at 0.7 V) and 1% in a partition (7 mV). Sign-off feeds each net at its
 M7 pins, so the drop in your own grid above them is not part of the block's share.
 
-.. list-table:: Power and static IR drop (release 1.2)
+.. list-table:: Power and static IR drop (release 1.3)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -375,45 +380,45 @@ M7 pins, so the drop in your own grid above them is not part of the block's shar
      - ``vault_pair``
      - limit
    * - power at TT, ``workload`` run (estimate)
-     - 392.5 mW (release 1.1: 403.9)
-     - 26.1 mW (26.2)
+     - 392.1 mW (release 1.2: 392.5, release 1.1: 403.9)
+     - 26.1 mW (26.1, 26.2)
      -
    * - of it, SRAMs: views and adders (estimate)
      - 95.5 + 32.0 mW, and the partitions' 8 x 20.2 mW
      - 10.6 + 9.6 mW
      -
    * - of it, logic (own instances less SRAM views)
-     - 56.0 mW (66.8)
-     - 5.90 mW (5.97)
+     - 55.8 mW (56.0, 66.8)
+     - 5.87 mW (5.90, 5.97)
      -
    * - of the logic, clock trees with their gates
      - 11.34 mW: CCLK 5.31, LCLK0-3 4.15, VCLK0-7 1.80, RCLK 0.06, SCLK 0.02
      - 1.44 mW: CCLK 0.91, VCLK 0.52, RCLK 0.01
      -
    * - of the logic, data buffers and delay cells / registers / combinational
-     - 17.75 / 16.42 / 10.49 mW
-     - 0.62 / 2.24 / 1.59 mW
+     - 17.68 / 16.42 / 10.37 mW
+     - 0.62 / 2.24 / 1.56 mW
      -
    * - logic leakage, SS (100 C) / TT / FF
-     - 1,316.9 / 200.5 / 128.3 uW (SS at release 1.1: 3,345.3)
-     - 609.7 / 94.2 / 60.0 uW (754.2)
+     - 1,146.5 / 172.1 / 110.2 uW (SS at release 1.2: 1,316.9; at release 1.1: 3,345.3)
+     - 537.0 / 82.1 / 52.2 uW (609.7, 754.2)
      -
    * - of it, SLVT cells
-     - 1,119.0 / 184.3 / 118.5 uW
-     - 518.4 / 85.5 / 55.0 uW
+     - 945.2 / 155.7 / 100.1 uW
+     - 443.6 / 73.2 / 47.1 uW
      -
    * - SRAM views' leakage, every corner (estimate)
      - 2,062.4 uW
      - 1,031.2 uW
      -
    * - static IR drop
-     - 0.84% on VDD (5.9 mV), 0.86% on VSS (6.0 mV)
-     - 0.58% on VDD (4.0 mV), 0.54% on VSS
+     - 0.86% on the worst rail (6.0 mV)
+     - 0.58% on the worst rail (4.0 mV)
      - 2%, 1%
 
 The top's figure is the whole block, with each partition counted at its own 26.1 mW, of which its
-eight SRAMs take 20.2 mW. The figures are from the release run of release 1.2 (record "Release
-1.2"), split by ``make power-breakdown``, whose sums equal sign-off's. The activity comes from the
+eight SRAMs take 20.2 mW. The figures are from the release run of release 1.3 (record "Release
+1.3"), split by ``make power-breakdown``, whose sums equal sign-off's. The activity comes from the
 testbench's ``workload`` run (seed 1; all four links at one beat per link clock, random packets
 to random vaults), which sign-off simulates on the final netlist with extracted parasitics and
 CCLK at 1.41 GHz (709.1 ps), over the whole run of 5,496.8 ns (7,751 core cycles), without cell
@@ -450,11 +455,11 @@ Known limits and open items
        more than 12 ps apart, setup pessimistic and hold optimistic. Every port is within 12 ps
        at FF.
      - up to 25.3 ps (setup) and 18.9 ps (hold) apart
-     - run xbar_37, record "Release 1.2"
+     - runs xbar_37 and xbar_40, records "Release 1.2" and "Release 1.3"
    * - First global route over its adjusted capacity. Detailed routing closes with no
        violation.
      - 4,392 tracks (M6 3,168, M2 1,027)
-     - run xbar_37; 3,614 tracks on runs xbar_19, xbar_20 and xbar_24, record "xbar: global
+     - runs xbar_37 and xbar_40; 3,614 tracks on runs xbar_19, xbar_20 and xbar_24, record "xbar: global
        route and the spine's congestion"
    * - The DRC deck runs on the windows that sign-off picks.
      - 287 of 1,431 windows
@@ -531,8 +536,9 @@ A view counts its budgets from the clock at its pin, and its arcs hold the block
 Read back under the top's own constraints, the top's slow functional view gives the routed top's
 port slacks once the top's clock arrival at its reference register is added and its
 reconvergence credit against that register is taken off. The figures below come from that
-read-back on the layouts built at commit 8f1bcf2 (record "Hand-off views"), and on release
-1.2's where a bullet says so. Note the following
+read-back on the layouts built at commit 8f1bcf2 (record "Hand-off views"), and on releases
+1.2's and 1.3's where a bullet says so; release 1.3's read-backs equal release 1.2's (record
+"Release 1.3"). Note the following
 limits of the views:
 
 * An output port gets no reconvergence credit through a view, so its setup and hold slack read
@@ -540,7 +546,7 @@ limits of the views:
   ports at SS.
 * An input pin's view holds the whole wire to its first buffer as one capacitance, so your
   driver's delay into it differs from its delay into the routed wire. On the link pins of the
-  release 1.2 layout (run xbar_37) setup reads up to 25.3 ps worse and hold up to 18.9 ps better
+  release 1.2 and 1.3 layouts (runs xbar_37 and xbar_40) setup reads up to 25.3 ps worse and hold up to 18.9 ps better
   than in the top's own timing at SS, both at ``link3_data[14]``; 145 port checks are more than
   12 ps apart, every one at a link input. At FF every port check is within 12 ps. Release 1.1's
   layout (run xbar_24) was 12.5 ps worse and 10.8 ps better (21.2 ps better and 15.6 ps worse on

@@ -10,7 +10,7 @@ vault_pair,exceptions,18
 vault_pair,hold_slack_ns,0.003576
 vault_pair,max_delays_ns,1.509
 vault_pair,period_ns,0.709
-vault_pair,power_mw,26.1346
+vault_pair,power_mw,26.1058
 vault_pair,setup_slack_ns,0.004082
 vault_pair,synth_cells,16082
 vault_pair,timed_endpoints,12935
@@ -26,8 +26,8 @@ xbar,exceptions,23
 xbar,hold_slack_ns,0.009785
 xbar,max_delays_ns,12.575
 xbar,period_ns,0.709
-xbar,power_mw,392.547
-xbar,setup_slack_ns,0.010067
+xbar,power_mw,392.127
+xbar,setup_slack_ns,0.008688
 xbar,synth_cells,42457
 xbar,timed_endpoints,68830
 xbar,wire_length_um,1.54793e+06
