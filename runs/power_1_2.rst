@@ -326,7 +326,8 @@ Open items
   The launch copies, the one idea that the breakdown put near the target, did not route (three
   layouts).
 - The partition's logic leakage at SS misses its target (609.7 against 565.6 uW); the LVT trees
-  that met it broke the top's vault clock skew.
+  that met it broke the top's vault clock skew. Release 1.3 meets it with 537.0 uW (record
+  "Threshold refinement after release 1.2").
 - ``make equivalence-release`` ends with no answer (budget of 868 s used up).
 - The whole sign-off, flat timing and hand-off views of the release layouts are in record
   "Release 1.2".
