@@ -146,3 +146,19 @@ Release bars
 After the recording run, with its ``runs/signoff.csv`` in the clone, each level ran
 ``signoff run signoff/<level>.toml --release`` in a folder of its own (``--out``), one after the
 other.
+
+- ``vault_pair`` (``-j 6``, 23 min 8 s, beside the hand-off step and a CI run)::
+
+     SIGNOFF PASS vault_pair: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+  Its record check compared the 18 recorded figures with this run's and passed.
+- ``xbar`` (``-j 8``, 89 min 11 s, the first 17 minutes beside a CI run)::
+
+     SIGNOFF PASS xbar: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+  Its record check compared the 18 recorded figures with this run's and passed.
+
+CI (``.ci/run`` with an empty environment but for ``PATH``, and ``HOME=/nonexistent_home``)
+passed all eleven steps on a fresh clone of f52cc1d, the commit that records the release run, in
+1,650 s. The commits after fdce144 change records, documents, the recorded figures and the
+pending rows.

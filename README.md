@@ -6,7 +6,7 @@ hand them to the vault controllers, with the source link written into each heade
 regenerated. It is built in ASAP7 at 1.41 GHz as two levels: the top `xbar` and the partition
 `vault_pair`, which is placed eight times along the south edge and holds two vault ports each.
 
-![Routed top level, run xbar_37](doc/img/xbar_route.png)
+![Routed top level, run xbar_37, whose placement and wires release 1.3's xbar_40 keeps](doc/img/xbar_route.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and [doc/integration.rst](doc/integration.rst) says what
@@ -15,56 +15,65 @@ protocol model [doc/model.rst](doc/model.rst).
 
 ## Status
 
-**Release 1.2 is commit 184b0f5, and both levels are signed off.** Its release run (record
-"Release 1.2", run on 2026-12-26) built both levels from RTL on a clean clone with an empty
-build folder (runs vault_pair_15 and xbar_37), ran `make signoff`, then `make handoff` and the
+**Release 1.3 is commit fdce144, and both levels are signed off.** Its release run (record
+"Release 1.3", run on 2026-12-26) built both levels from RTL on a clean clone with an empty
+build folder (runs vault_pair_17 and xbar_40), ran `make signoff`, then `make handoff` and the
 views' read-back checks:
 
 - `vault_pair`: SIGNOFF PASS, 28 checks.
 - `xbar`: SIGNOFF PASS, 29 checks.
 - Twelve of the thirteen own checks pass, among them the shift window between the levels (least
   margin 8.9 ps, at FF) and flat timing in both modes at SS, TT and FF. `power-targets` fails:
-  two of release 1.2's four power targets are missed, and both stand in `signoff/pending`.
+  one of release 1.2's four power targets, the top's logic power, is missed, and it stands in
+  `signoff/pending`.
 - `make handoff` built every view of both levels. The partition's views read back into the top
   give its figures within 0.05 ps, and the top's views read back within 12 ps at every port at
   FF; at SS 145 link input checks are more than 12 ps apart (setup up to 25.3 ps worse through
   the view, hold up to 18.9 ps better, both at `link3_data[14]`), a listed miss.
-- The release bars (`signoff run signoff/<level>.toml --release`, after the recording run)
-  give SIGNOFF PASS at both levels: 29 checks for `vault_pair` and 30 for `xbar`, the
-  comparison with the recorded figures among them.
+- The release bars (`signoff run signoff/<level>.toml --release`, after the recording run):
+  SIGNOFF PASS at both levels, 29 checks for `vault_pair` and 30 for `xbar`, the comparison with
+  the recorded figures among them.
 
-Release 1.2 gives back power that release 1.1 spends for nothing (record "Power recovery for
-release 1.2"): the routed layouts of both levels raise cells from SLVT to LVT and RVT where slack
-allows, the spine's east bank holds its beat while the lane carries a beat for the west, the link
-read side's request and stream registers are clock gated, and the top's power grid feeds the row
-ends beside the buffer macros (the drop had reached 2.09% there). Power at TT on the `workload`
-run, logic leakage at SS and the static drop, from the two release runs' sign-off and `make
-power-targets` (record "Power at release 1.1" and record "Release 1.2" split the power by unit,
-group, clock tree and threshold):
+Release 1.3 is release 1.2 with its threshold recovery refined (record "Threshold refinement
+after release 1.2"): after the stepped recovery, each level tries the cells that the steps left
+frozen one at a time, and keeps a swap where every path through the cell and its drivers keeps
+12 ps of setup and 6 ps of hold; the cells on port paths stay as they are, so the partition's
+timing views keep release 1.2's arcs. The partition's logic leakage at SS now meets release
+1.2's target. Release 1.2 gave back power that release 1.1 spent for nothing (record "Power
+recovery for release 1.2"): threshold recovery on both routed layouts, the spine's east bank
+holding its beat while the lane carries a beat for the west, clock gates on the link read side's
+request and stream registers, and the top's power grid feeding the row ends beside the buffer
+macros. Power at TT on the `workload` run, logic leakage at SS and the static drop, from the
+release runs' sign-off and `make power-targets` (records "Power at release 1.1", "Release 1.2"
+and "Release 1.3" split the power by unit, group, clock tree and threshold):
 
-| figure (release 1.2's target) | release 1.1 | release 1.2 |
-|---|---|---|
-| crossbar in all (estimate: typical-only SRAM views) | 403.9 mW | 392.5 mW |
-| a partition in all (estimate) | 26.2 mW | 26.1 mW |
-| top's logic power (20% lower) | 66.8 mW | 56.0 mW (-16.2%, missed) |
-| partition's logic power (no higher) | 5.97 mW | 5.90 mW (-1.1%) |
-| top's logic leakage at SS (25% lower) | 3,345 uW | 1,317 uW (-60.6%) |
-| partition's logic leakage at SS (25% lower) | 754 uW | 610 uW (-19.2%, missed) |
-| top's static IR drop, worst rail | 1.75% | 0.86% |
+| figure (release 1.2's target) | release 1.1 | release 1.2 | release 1.3 |
+|---|---|---|---|
+| crossbar in all (estimate: typical-only SRAM views) | 403.9 mW | 392.5 mW | 392.1 mW |
+| a partition in all (estimate) | 26.2 mW | 26.1 mW | 26.1 mW |
+| top's logic power (20% lower) | 66.8 mW | 56.0 mW (-16.2%, missed) | 55.8 mW (-16.5%, missed) |
+| partition's logic power (no higher) | 5.97 mW | 5.90 mW (-1.1%) | 5.87 mW (-1.6%) |
+| top's logic leakage at SS (25% lower) | 3,345 uW | 1,317 uW (-60.6%) | 1,147 uW (-65.7%) |
+| partition's logic leakage at SS (25% lower) | 754 uW | 610 uW (-19.2%, missed) | 537 uW (-28.8%) |
+| top's static IR drop, worst rail | 1.75% | 0.86% | 0.86% |
 
 What stays open is in `signoff/pending`, as rows of the project's own, with figure and cause:
-the two missed power targets (three attempts each, record "Power recovery for release 1.2"),
+the top's missed logic power target (three attempts, record "Power recovery for release 1.2"),
 the top's first global route over its adjusted capacity by 4,392 tracks (detailed routing closes
 with no violation), the top's slow timing view (145 link input checks more than 12 ps from the
-layout), and the comparison with release 1.1 under the destination mask, which ends with no answer (`make spine-compare`, a
-simulation, finds every port equal on every bench run). CCLK and RCLK skew stand at 115.1 and
-108.4 ps of their 120 ps, from shift-window pads on the eastern partitions' core and ring pins.
-CI (`make ci`) passed all eleven steps with an empty HOME on fresh clones of 184b0f5 (1,592 s)
-and of 17c2d34 (1,567 s), the last commit before the release's records; the commits after
-184b0f5 change documents, pictures, recorded figures and the pending rows' texts.
+layout; buffers at the ports cut them to 33 in a trial, record "Threshold refinement after
+release 1.2"), and the comparison with release 1.1 under the destination mask, which ends with no
+answer (`make spine-compare`, a simulation, finds every port equal on every bench run). CCLK and
+RCLK skew stand at 115.1 and 108.4 ps of their 120 ps, from shift-window pads on the eastern
+partitions' core and ring pins; the same record measures why the routed repair puts them there.
+CI (`make ci`) passed all eleven steps with an empty HOME on a fresh clone of f52cc1d (1,650 s),
+the commit that records the release run; the commits after fdce144 change records, documents,
+recorded figures and the pending rows.
 
-**Release 1.1 is commit 6a35021**, the previous signed-off release (record "Release 1.1", run on
-2026-12-25): SIGNOFF PASS at both levels (28 and 29 checks), all twelve own checks passing, and
+**Release 1.2 is commit 184b0f5**, the previous signed-off release (record "Release 1.2", run on
+2026-12-26): SIGNOFF PASS at both levels (28 and 29 checks), sixteen of the seventeen steps
+passing (`power-targets` missed two targets), and the release bars passing at both levels.
+**Release 1.1 is commit 6a35021** (record "Release 1.1", run on 2026-12-25): SIGNOFF PASS at both levels (28 and 29 checks), all twelve own checks passing, and
 the release bars passing at both levels. Release 1.0 (commit 6ead7de, record "Release 1.0") was
 not signed off. Each release builds from its own commit.
 
@@ -73,17 +82,17 @@ a partition (16,082) and 42,500 at the top (42,450), about 171,000 in all agains
 estimate of 272,000, with nothing padded or cut to approach it. The locked limits are twice
 those counts.
 
-Measured at the release run of release 1.2 (commit 184b0f5) unless the row names another run:
+Measured at the release run of release 1.3 (commit fdce144) unless the row names another run:
 
 | target (specification) | vault_pair | xbar | run |
 |---|---|---|---|
-| setup, func, SS / TT / FF | +4.1 / +46.5 / +71.6 ps | +10.1 / +140.2 / +187.4 ps | release sign-off |
+| setup, func, SS / TT / FF | +4.1 / +46.5 / +71.6 ps | +8.7 / +137.8 / +187.4 ps | release sign-off |
 | hold, func, SS / TT / FF | +22.5 / +13.6 / +7.8 ps | +20.2 / +15.9 / +9.8 ps | release sign-off |
 | hold, shift, SS / TT / FF | +14.2 / +4.0 / +3.6 ps | +20.2 / +16.1 / +10.0 ps | release sign-off |
 | flat timing, both levels | pass; hold at partition endpoints, func / shift at FF: +7.8 / +7.8 ps | pass; hold at top endpoints, func / shift at FF: +9.8 / +10.0 ps | release run, own check |
 | shift window at the partitions' pins | | pass, least margin 11.3 / 11.2 / 8.9 ps (SS / TT / FF) | release run, own check |
 | hold buffers under 7% of cell area | 4.64% | 3.30% | release run |
-| SLVT at most 35% of cells | 21.00% | 8.62% | release run |
+| SLVT at most 35% of cells | 16.67% | 6.23% | release run |
 | CCLK port registers within 5% of the period of the mean | pass, 5.1 ps | pass, 12.1 ps | release sign-off |
 | synchronizers keep to their scheme | pass | pass | release sign-off |
 | CCLK skew 120 ps, insertion 650 ps | 10.4 ps, 167.9 ps (SS) | 115.1 ps, 465.2 ps (SS, partitions from their views; 105.6 ps flat) | clock checks, release run |
@@ -91,11 +100,11 @@ Measured at the release run of release 1.2 (commit 184b0f5) unless the row names
 | static IR drop (1% partition, 2% top) | 0.58% | 0.86% | release sign-off |
 | outline at RTL freeze (7,300 / 137,300 um2) | 7,276.9 um2 | 137,183 um2 | release sign-off |
 | cells (limit 32,200 / 85,000) | 16,082 | 42,457 | synthesis |
-| power at TT, workload run (estimate) | 26.1 mW | 392.5 mW | release sign-off |
+| power at TT, workload run (estimate) | 26.1 mW | 392.1 mW | release sign-off |
 | link rate, one beat per link clock | 100% | 100% | bench, workload |
 | DRC, LVS | pass, pass | pass, pass | release sign-off |
 | routing | pass | pass | release sign-off |
-| router violations | 0 | 0 | flow, vault_pair_15 and xbar_37 |
+| router violations | 0 | 0 | flow, vault_pair_17 and xbar_40 |
 
 ## Building
 
