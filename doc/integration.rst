@@ -139,7 +139,7 @@ bound them.
 
 Every clock must run while its reset is asserted. ``cclk``, ``lclk<L>`` and ``vclk<P>`` must also
 run whenever the ring reads a counter in their domain, because the ring node waits for the
-counter's handshake.
+counter's handshake. At other times a clock may stop, and the block goes on when it runs again.
 
 Resets
 ------
@@ -332,6 +332,8 @@ Vault-controller obligations
 * Return one credit per freed entry by pulsing ``vault<V>_credit``, only while
   ``vault<V>_ready`` is high. After a vault reset send one credit per entry once
   ``vault<V>_ready`` has risen.
+* Hold 1 to 255 entries.
+* With fewer than 9 entries, free each entry without waiting for the rest of its packet.
 
 A packet with an ingress error arrives with its CRC inverted, and you should treat it as you
 treat a packet with a CRC error on the link.

@@ -171,8 +171,9 @@ Link ports
 
 A beat is transferred in every LCLK cycle in which ``link<L>_valid`` is high. Each beat uses one
 token, and the PHY may send only while it holds one. ``link<L>_token_count`` gives the tokens
-returned in the cycle, which the PHY adds to its count. The PHY holds no tokens after a link
-reset, and the link unit issues all 128 once both sides of its input buffer run.
+returned in the cycle, which the PHY adds to its count. It may use a token in the cycle in which
+``link<L>_token_count`` returns it. The PHY holds no tokens after a link reset, and the link unit
+issues all 128 once both sides of its input buffer run.
 
 The PHY must keep the beat alignment of :ref:`spec-packet`. Every packet starts in the low flit
 of a beat that carries ``link<L>_start`` high, and an odd packet's last beat has a null flit in
@@ -186,12 +187,14 @@ Vault ports
 The port sends one flit in every VCLK cycle in which ``vault<V>_valid`` is high, and only while
 it holds a controller credit. Flits of a packet leave in order, header first, with the source
 link in SLID and the CRC regenerated. A packet may have gaps between its flits when credits run
-out, but packets never interleave and null flits are never sent.
+out, but packets never interleave and null flits are never sent. A credit taken at a VCLK edge can
+release a flit at the fourth edge after it.
 
-The controller returns one credit per cycle in which ``vault<V>_credit`` is high. It may do so
-only while ``vault<V>_ready`` is high, and the port ignores credits while it is low. After a vault
-reset the port holds no credits, so the controller sends one credit for each entry once
-``vault<V>_ready`` has risen.
+The controller returns one credit per cycle in which ``vault<V>_credit`` is high. It may do so only
+while ``vault<V>_ready`` is high. The port ignores credits while ``vrst<P>_n`` is low, and may count
+one given after the release before ``vault<V>_ready`` has risen. ``vault<V>_ready`` falls only in a
+vault reset. After a vault reset the port holds no credits, so the controller sends one credit for
+each entry once ``vault<V>_ready`` has risen.
 
 Register ring
 -------------
@@ -223,14 +226,17 @@ at the top, and ``ring_out``.
      - ACK
      - 0 from the requester, set by the node that performs the access
 
-A node takes a word with ACK = 0 and HOP = 0, performs the access and forwards the word with
-ACK = 1, with DATA holding the read value for a read. It holds the word while a handshake into the
-counter's clock domain completes. A word with ACK = 0 and HOP > 0 is forwarded with HOP - 1, and a
-word with ACK = 1 passes unchanged. A word for no node (HOP 9 to 15) returns with ACK = 0.
+A node takes a word with ACK = 0 and HOP = 0, performs the access and forwards the word with ACK =
+1, with DATA holding the read value for a read and unchanged for a write. It holds the word while a
+handshake into the counter's clock domain completes. A word with ACK = 0 and HOP > 0 is forwarded
+with HOP - 1, and a word with ACK = 1 passes unchanged. A word for no node (HOP 9 to 15) returns
+with ACK = 0.
 
 You present a word with ``ring_in_valid`` for one RCLK cycle while ``ring_ready`` is high, and
 present the next only after the previous one has returned on ``ring_out_valid``. A word presented
-while ``ring_ready`` is low is ignored. Every word returns within 32 RCLK cycles.
+while ``rrst_n`` is low is ignored, and one presented after the release before ``ring_ready`` has
+risen may be taken. ``ring_ready`` falls only in a ring reset. Every word returns within 32 RCLK
+cycles.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -264,7 +270,8 @@ while ``ring_ready`` is low is ignored. Every word returns within 32 RCLK cycles
 Counters are 32 bits wide and wrap. A write to a counter clears it, whatever its DATA. Writes to
 other registers do nothing, and registers not in the table read 0. A counter reads 0 while its
 clock domain is in reset, and its node still answers. Packets that a link side drops during a
-core reset are not written to the buffer and are not counted as received.
+core reset are not written to the buffer and are counted neither as received nor as ingress
+errors. Strays and beats sent without a token are counted as usual.
 
 Ports of vault_pair
 -------------------
@@ -420,8 +427,9 @@ Where requests meet
    * - case
      - outcome
    * - two or more links request one vault port in a cycle
-     - one is granted, round robin from the link after the last winner, and the others wait.
-       Packets never interleave at the port, and the order between links is free.
+     - one is granted, round robin from the link after the last winner, and the others wait, so
+       links that keep a packet waiting for the port are served in turn. Packets never interleave
+       at the port, and the order between links is otherwise free.
    * - two packets of one link for one port
      - delivered in the order received
    * - a grant and a ``queue_free`` pulse for one port in one cycle
@@ -435,7 +443,8 @@ Where requests meet
    * - a ring write (clear) and a counter event in one cycle
      - the counter becomes 0 and the event is lost
    * - a ring word while ``ring_ready`` is low
-     - ignored, nothing returns
+     - forbidden; ignored while ``rrst_n`` is low, and may be taken between the release and the
+       rise of ``ring_ready``
    * - a ring access to a counter whose domain is in reset
      - answered, a read returns 0
 
@@ -447,17 +456,24 @@ Where requests meet
      - outcome at the ports
    * - core
      - Link ports keep taking beats and returning tokens, including the tokens of every packet
-       held in the input buffers. A packet whose header arrives before the link side runs again
-       is dropped whole. Vault ports keep sending every packet already in their queues and
-       keep counting credits. Counters on CCLK read 0.
+       held in the input buffers. The link side stops running within 8 CCLK + 8 LCLK cycles after
+       ``crst_n`` falls and runs again at most 50 CCLK + 50 LCLK cycles after it rises. A packet
+       whose header arrives in between is dropped whole, and a later one is delivered. Every
+       packet already visible to the vault side, among them every packet whose header flit has
+       left the port, is delivered; other packets that reached their link before the reset may
+       be lost. Vault ports keep counting credits. Counters on CCLK read 0.
    * - link L
      - The PHY resets with the link, and the packet being received is lost.
        ``link<L>_token_count`` is 0 until both sides run. Packets of link L already visible to
-       the core side are still delivered.
+       the core side are still delivered, among them every packet of b beats whose last beat
+       reached the link pins (b + 4) LCLK + 6 CCLK cycles or more before ``lrst<L>_n`` fell.
    * - vault pair P
      - ``vault<V>_valid`` and ``vault<V>_ready`` of both ports fall, and a packet partly sent is
        lost together with the controller's state. Beats granted to the ports are dropped whole,
-       and no further packets are granted to them until they are ready again.
+       and no further packets are granted to them until they are ready again. A packet for the
+       port whose last beat reaches its link pins 6 VCLK + 16 CCLK cycles or more after
+       ``vrst<P>_n`` falls is delivered once the port is ready; earlier ones not yet delivered
+       may be lost.
    * - ring
      - A word on the ring is lost and does not return. ``ring_ready`` is low, and counters keep
        counting.
@@ -473,9 +489,9 @@ Where requests meet
        run, and the first packet delivered through it is one whose header reached its link unit
        after the link side ran again.
    * - link L
-     - A beat in this cycle is dropped and counted, because the PHY holds no tokens. The first
-       tokens appear within 48 LCLK cycles when the core side holds no packets of the link, or
-       once it has delivered those it holds.
+     - A beat in this cycle is dropped and not counted, because the link side is still in
+       reset. The first tokens appear within 48 LCLK cycles when the core side holds no packets
+       of the link, or once it has delivered those it holds.
    * - vault pair P
      - ``vault<V>_ready`` rises within 8 VCLK cycles. A credit in the first cycle in which it is
        high is counted.
