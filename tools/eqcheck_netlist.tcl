@@ -56,5 +56,35 @@ if {$::env(EQ_TIE_BOX_PINS) ne ""} {
         }
     }
 }
+# A fault on purpose: swap the nets of two instance pins, given as "INST PIN INST PIN"
+set swapped ""
+if {[info exists ::env(EQ_SWAP_PINS)] && $::env(EQ_SWAP_PINS) ne ""} {
+    lassign $::env(EQ_SWAP_PINS) inst_a pin_a inst_b pin_b
+    foreach name [list $inst_a $inst_b] {
+        if {[$block findInst $name] eq "NULL"} {
+            puts "equivalence: ERROR no instance $name to swap a pin of"
+            exit 1
+        }
+    }
+    set iterm_a [[$block findInst $inst_a] findITerm $pin_a]
+    set iterm_b [[$block findInst $inst_b] findITerm $pin_b]
+    set net_a [$iterm_a getNet]
+    set net_b [$iterm_b getNet]
+    if {$net_a eq "NULL" || $net_b eq "NULL" || [$net_a getName] eq [$net_b getName]} {
+        puts "equivalence: ERROR the pins to swap are not on two different nets"
+        exit 1
+    }
+    $iterm_a disconnect
+    $iterm_b disconnect
+    $iterm_a connect $net_b
+    $iterm_b connect $net_a
+    set swapped ", $inst_a/$pin_a moved to net [$net_b getName] and $inst_b/$pin_b to net [$net_a getName]"
+}
 write_verilog -remove_cells $fillers $::env(EQ_CANDIDATE)
-puts "equivalence: [llength [$block getInsts]] instances, $removed scan output bits taken off, $tied partition scan inputs tied low"
+set kept 0
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $fillers [[$inst getMaster] getName]] < 0} {
+        incr kept
+    }
+}
+puts "equivalence: $kept instances without tap, filler and decap cells, $removed scan output bits taken off, $tied partition scan inputs tied low$swapped"

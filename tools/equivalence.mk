@@ -2,7 +2,8 @@
 #
 # tools/equivalence.sh synthesizes again with the stages that guide the checker, requires the
 # flow's netlist byte for byte, writes the reference and the job, and proves the netlist of
-# the layout that the flow wrote last. The checker runs on four threads for at most
+# the layout that the flow wrote last (6_final.def at both levels; the synthesized netlist while
+# a level has no final layout newer than it). The checker runs on four threads for at most
 # EQUIVALENCE_BUDGET seconds a level.
 
 EQUIVALENCE_THREADS ?= 4
@@ -11,8 +12,9 @@ EQUIVALENCE_BUDGET ?= 1200
 # The partition's last layout, with scan flops and stitched chains
 VAULT_PAIR_EQ_LAYOUT ?= $(VAULT_PAIR_BUILD)/6_final.def
 
-# The top's layout, with the partition as a box; its synthesized netlist until it is placed
-XBAR_EQ_LAYOUT ?= $(XBAR_BUILD)/placed.def
+# The top's last layout, after the routed repair, scan fix, ECO and threshold recovery, with the
+# partition as a box
+XBAR_EQ_LAYOUT ?= $(XBAR_BUILD)/6_final.def
 
 .PHONY: equivalence-vault_pair equivalence-xbar equivalence-catch
 
@@ -33,9 +35,22 @@ equivalence-xbar:
 		EQ_THREADS=$(EQUIVALENCE_THREADS) EQ_BUDGET=$(EQUIVALENCE_BUDGET) \
 		tools/equivalence.sh xbar
 
-# The check must fail on a copy of the partition's netlist with inverters made buffers
-equivalence-catch:
-	scripts/expect_failure.sh "not proven" $(MAKE) --no-print-directory equivalence-vault_pair EQ_FAULT=1
+# The check must fail on a copy of each level's netlist with inverters made buffers, and on the
+# top's with the read clocks of two links' input-buffer macros swapped, which are gated nets of
+# one clock that the clock stage connects again by name
+equivalence-catch: equivalence-vault_pair-catch equivalence-xbar-catch equivalence-xbar-swap-catch
+
+.PHONY: equivalence-vault_pair-catch equivalence-xbar-catch equivalence-xbar-swap-catch
+
+equivalence-vault_pair-catch:
+	scripts/expect_failure.sh "not proven" $(MAKE) --no-print-directory equivalence-vault_pair EQ_FAULT=inverters
+
+equivalence-xbar-catch:
+	scripts/expect_failure.sh "not proven" $(MAKE) --no-print-directory equivalence-xbar EQ_FAULT=inverters
+
+equivalence-xbar-swap-catch:
+	scripts/expect_failure.sh "not proven" $(MAKE) --no-print-directory equivalence-xbar EQ_FAULT=swap \
+		EQ_SWAP_PINS='u_link0.u_buffer.g_macro[0].u_macro rclk u_link1.u_buffer.g_macro[0].u_macro rclk'
 
 # The top's RTL against an earlier commit's (tools/equivalence_base.sh), on four threads
 XBAR_EQ_RESETS := crst_n $(foreach link,0 1 2 3,lrst$(link)_n) $(foreach pair,0 1 2 3 4 5 6 7,vrst$(pair)_n) rrst_n

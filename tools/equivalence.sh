@@ -8,7 +8,7 @@
 set -uo pipefail
 
 level=${1:?usage: equivalence.sh LEVEL}
-work=$(realpath -m "build/equivalence/$level${EQ_FAULT:+_fault}")
+work=$(realpath -m "build/equivalence/$level${EQ_FAULT:+_fault_$EQ_FAULT}")
 started=$SECONDS
 
 say() {
@@ -70,19 +70,30 @@ if [[ -z $layout || ! -f $layout || $layout -ot $EQ_FLOW_NETLIST ]]; then
     layout=$EQ_FLOW_NETLIST
 fi
 say "candidate $layout"
+
+# Faults on purpose, to see the check fail: EQ_FAULT=inverters makes the candidate's INVx1 (R)
+# cells buffers, EQ_FAULT=swap swaps the nets of the two pins in EQ_SWAP_PINS
+swap_pins=
+case ${EQ_FAULT:-} in
+    '' | inverters) ;;
+    swap) swap_pins=${EQ_SWAP_PINS:?EQ_FAULT=swap needs EQ_SWAP_PINS} ;;
+    *) fail "unknown fault $EQ_FAULT" ;;
+esac
 netlist() {
     env PLATFORM_DIR="$PLATFORM_DIR" EQ_TOP="$EQ_TOP" EQ_MACROS="$EQ_MACROS" \
         EQ_BLOCK_LEFS="$EQ_BLOCK_LEFS" EQ_LAYOUT="$layout" EQ_NETLIST="$work/netlist.v" \
         EQ_CANDIDATE="$work/in/candidate.v" EQ_REMOVE_PORTS='scan_out*' EQ_TIE_BOX_PINS="$EQ_TIE_BOX_PINS" \
+        EQ_SWAP_PINS="$swap_pins" \
         laypnr -no_splash -exit tools/eqcheck_netlist.tcl > "$work/netlist.log" 2>&1
 }
 step netlist netlist
 grep '^equivalence:' "$work/netlist.log"
 
-# Break the candidate on purpose, to see the check fail
-if [[ -n ${EQ_FAULT:-} ]]; then
+if [[ ${EQ_FAULT:-} == inverters ]]; then
+    faults=$(grep -cw 'INVx1_ASAP7_75t_R' "$work/in/candidate.v")
+    [[ $faults -gt 0 ]] || fail "no INVx1 (R) cell in the candidate to break"
     sed -i 's/\bINVx1_ASAP7_75t_R\b/BUFx2_ASAP7_75t_R/' "$work/in/candidate.v"
-    say "candidate broken on purpose: INVx1 (R) cells made buffers"
+    say "candidate broken on purpose: $faults INVx1 (R) cells made buffers"
 fi
 
 # An x in the reference may take any value that serves, as synthesis took it
