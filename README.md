@@ -117,6 +117,8 @@ verdict SIGNOFF PASS counts as signed off.
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, both levels' flows, early sign-off checks, the flow gate, floorplan checks and equivalence |
 | `make vault_pair` | the partition from RTL to GDS, its abstract and timing views |
 | `make xbar` | the top from RTL to GDS, on the partition's views |
+| `make equivalence` | each level's final netlist proven equal to its RTL, the partition as a box at the top |
+| `make equivalence-catch` | the proof on broken copies of the final netlists (inverters made buffers at both levels, two input-buffer macros' read clocks swapped at the top), which it must fail |
 | `make signoff` | each level to GDS and its whole sign-off, then every own check, with one summary line a step |
 | `make handoff` | both levels' hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and their manifests, in `build/handoff/` |
 | `make own-checks` | the own checks alone, on the layouts already in `build/` |
