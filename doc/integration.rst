@@ -551,7 +551,7 @@ limits of the views:
   release 1.2 and 1.3 layouts (runs xbar_37 and xbar_40) setup reads up to 25.3 ps worse and hold up to 18.9 ps better
   than in the top's own timing at SS, both at ``link3_data[14]``; 145 port checks are more than
   12 ps apart, every one at a link input. At FF every port check is within 12 ps. Release 1.1's
-  layout (run xbar_24) was 12.5 ps worse and 10.8 ps better (21.2 ps better and 15.6 ps worse on
+  layout (run xbar_24) was 12.5 ps worse and 10.8 ps better (21.2 ps worse and 15.6 ps better on
   xbar_17). Keep 26 ps of setup and 19 ps of hold margin on the ``link<L>_data``,
   ``link<L>_start`` and ``link<L>_valid`` inputs when you time the chip with the top's slow view,
   or take their hold from the FF view or from the top's parasitics.

@@ -146,7 +146,7 @@ read back into the top gave the top's own figures exactly (``make handoff-check-
 
 The top's slow view did not read back within the 12 ps tolerance (``make handoff-check-view``):
 134 port checks differ by more, all on link data inputs (``link0_data``, ``link2_data``,
-``link3_data``), where the view reads setup up to 21.2 ps better and hold up to 15.6 ps worse
+``link3_data``), where the view reads setup up to 21.2 ps worse and hold up to 15.6 ps better
 than the routed top::
 
    FAIL: link3_data[149] setup: layout 377.3 ps, view 356.1 ps, -21.2 ps apart
@@ -158,4 +158,4 @@ each pin's wire as one capacitance, so the driver's delay into it differs from t
 wire's. On xbar_17 the gap is larger; the link inputs' wires of the two layouts were not
 compared. The tolerance was not changed. Until the views model the wire, the integration notes
 ask for 25 ps of setup margin on the link data inputs when the chip is timed with the top's
-view; the hold side is pessimistic. The check stays failing and is listed in ``signoff/pending`` (``handoff_view``).
+view; the hold side is optimistic. The check stays failing and is listed in ``signoff/pending`` (``handoff_view``).

@@ -247,7 +247,7 @@ views gave the top's flow figures exactly at SS and FF (``make handoff-check-par
 top's view matched the routed top within 12 ps at every port at FF, and at SS at all but one
 check: ``link3_data[82]`` setup, 285.0 ps through the view against 297.1 ps on the layout,
 12.1 ps apart and on the safe side (hold on ``link2_data[92]`` reads 10.3 ps better through the
-view). On xbar_17 the view read setup up to 21.2 ps better than the layout on 134 checks.
+view). On xbar_17 the view read setup up to 21.2 ps worse than the layout on 134 checks.
 
 After the release: run xbar_22
 ------------------------------

@@ -66,9 +66,10 @@ release 1.2"), and the comparison with release 1.1 under the destination mask, w
 answer (`make spine-compare`, a simulation, finds every port equal on every bench run). CCLK and
 RCLK skew stand at 115.1 and 108.4 ps of their 120 ps, from shift-window pads on the eastern
 partitions' core and ring pins; the same record measures why the routed repair puts them there.
-CI (`make ci`) passed all eleven steps with an empty HOME on a fresh clone of f52cc1d (1,650 s),
-the commit that records the release run; the commits after fdce144 change records, documents,
-recorded figures and the pending rows.
+CI (`make ci`) passed all eleven steps with an empty HOME on a fresh clone of 78081b9 (2,479 s,
+beside a layout run on the same machine); its equivalence step proves both levels' final
+netlists (record "Equivalence of the final netlists"). The commits after fdce144 change records,
+documents, recorded figures, the pending rows, the equivalence scripts and one testbench comment.
 
 **Release 1.2 is commit 184b0f5**, the previous signed-off release (record "Release 1.2", run on
 2026-12-26): SIGNOFF PASS at both levels (28 and 29 checks), sixteen of the seventeen steps
