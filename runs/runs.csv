@@ -205,3 +205,11 @@ xbar_41,xbar,5_2_route,39.4,0.0,5.7,,0,72682
 xbar_41,xbar,5_3_eco,39.5,0.0,9.5,,0,72732
 xbar_41,xbar,5_4_leakage,11.5,0.0,9.5,,,72732
 xbar_41,xbar,6_final,11.5,0.0,9.5,,,72732
+xbar_42,xbar,6_final,12.0,0.0,8.8,,,72754
+xbar_43,xbar,3_place,-151.4,-25882.0,,,,71691
+xbar_43,xbar,4_cts,18.7,0.0,5.3,,,71933
+xbar_43,xbar,5_1_grt,8.2,0.0,6.7,2543,,73102
+xbar_43,xbar,5_2_route,14.5,0.0,2.2,,0,73102
+xbar_43,xbar,5_3_eco,14.0,0.0,10.1,,0,73207
+xbar_43,xbar,5_4_leakage,12.0,0.0,10.1,,,73207
+xbar_43,xbar,6_final,12.0,0.0,10.1,,,73207
