@@ -61,15 +61,17 @@ What stays open is in `signoff/pending`, as rows of the project's own, with figu
 the top's missed logic power target (three attempts, record "Power recovery for release 1.2"),
 the top's first global route over its adjusted capacity by 4,392 tracks (detailed routing closes
 with no violation), the top's slow timing view (145 link input checks more than 12 ps from the
-layout; buffers at the ports cut them to 33 in a trial, record "Threshold refinement after
-release 1.2"), and the comparison with release 1.1 under the destination mask, which ends with no
+layout, because the view lumps each link input's long net at its pin; a trial with every port's
+buffer at its pin, run xbar_43, brings all within 12 ps but cuts the sign-off margins to +4.3 ps setup and +0.9 ps hold,
+record "Port buffers at the pins"), and the comparison with release 1.1 under the destination mask, which ends with no
 answer (`make spine-compare`, a simulation, finds every port equal on every bench run). CCLK and
 RCLK skew stand at 115.1 and 108.4 ps of their 120 ps, from shift-window pads on the eastern
-partitions' core and ring pins; the same record measures why the routed repair puts them there.
+partitions' core and ring pins; record "Threshold refinement after release 1.2" measures why the
+routed repair puts them there.
 CI (`make ci`) passed all eleven steps with an empty HOME on a fresh clone of 78081b9 (2,479 s,
 beside a layout run on the same machine); its equivalence step proves both levels' final
 netlists (record "Equivalence of the final netlists"). The commits after fdce144 change records,
-documents, recorded figures, the pending rows, the equivalence scripts and one testbench comment.
+documents, recorded figures, the pending rows and the equivalence scripts.
 
 **Release 1.2 is commit 184b0f5**, the previous signed-off release (record "Release 1.2", run on
 2026-12-26): SIGNOFF PASS at both levels (28 and 29 checks), sixteen of the seventeen steps
