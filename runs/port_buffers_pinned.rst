@@ -88,6 +88,14 @@ shift mode at FF: ``u_link3.u_receive.u_packet_counter.data[5]`` to ``u_ring_nod
 SCLK path from the link 3 mux's tree to the ring mux's, +0.9 ps in sign-off where the flow's own
 routed shift-hold check read +11.85 ps. Its setup is +4.3 ps. Power was not measured on xbar_43.
 
+The layout tool's timer, on xbar_43's final database in the shift mode at FF, reads that path at
++11.8 ps on the flow's extraction and at +1.1 ps on sign-off's parasitics of the same layout
+(``parasitics/FF.spef`` of the run above), so the 11 ps lie in the extraction, not in the timer:
+on the flow's parasitics the launch clock reaches the counter 6.2 ps later (5.1 ps of it on the
+SCLK wire from ``rebuffer3951`` to the link 3 mux) and the capture clock reaches the ring node
+3.2 ps earlier. One probe that extracted without the flow's timing option read the path at
+-28.1 ps, so that option alone does not explain the gap; it was not pursued.
+
 With the port nets short, the view reads back within 12 ps at every one of the 6,470 port checks
 at SS (14 reset ports timed apart), the first global route runs 1,849 tracks less over, and the
 CCLK and RCLK skews fall back from the 120 ps limit: the routed repair's shift-window pads
@@ -97,4 +105,4 @@ margins are about half of release 1.3's, the shift hold at FF is 0.9 ps, and the
 its bars would not finish within the session. The change is ``runs/port_buffers_pinned.patch``;
 ``git apply`` on commit fdce144 gives xbar_43's placed layout byte for byte (its comments differ
 from the trial's script, its commands do not). Before it goes into a release, the shift-hold
-stage has to take the 11 ps between its figure and sign-off's on the SCLK paths between muxes.
+stage has to cover the 11 ps between its extraction and sign-off's on the SCLK paths between muxes.
