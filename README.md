@@ -68,8 +68,8 @@ answer (`make spine-compare`, a simulation, finds every port equal on every benc
 RCLK skew stand at 115.1 and 108.4 ps of their 120 ps, from shift-window pads on the eastern
 partitions' core and ring pins; record "Threshold refinement after release 1.2" measures why the
 routed repair puts them there.
-CI (`make ci`) passed all eleven steps with an empty HOME on a fresh clone of 78081b9 (2,479 s,
-beside a layout run on the same machine); its equivalence step proves both levels' final
+CI (`make ci`) passed all eleven steps with an empty HOME on a fresh clone of ceb452a (2,825 s,
+the lock comparison among the bench checks); its equivalence step proves both levels' final
 netlists (record "Equivalence of the final netlists"). The commits after fdce144 change records,
 documents, recorded figures, the pending rows and the equivalence scripts.
 
