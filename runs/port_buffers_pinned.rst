@@ -49,8 +49,8 @@ first, and xbar_41 leaves those where the placer put them. ``link2_data[72]``, t
 and the second worst, ``link2_data[69]``, reaches ``rebuffer3909`` 96.1 um from its pin. Moving
 these buffers too closes every check (xbar_43).
 
-Two trials
-----------
+Three trials
+------------
 
 - xbar_42: xbar_41's change, and each moved buffer's port net marked do-not-touch
   (``setDoNotTouch``), so that later repairs do not rebuffer it. 29 checks stay open, up to
@@ -62,47 +62,68 @@ Two trials
   farthest 204.0 um); at the end every port net still reaches the cell placed there (685 of them
   resized by the repairs), the link inputs' first cells stand a median 4.0 um and at most
   22.4 um from their pins, and the vault and ring ports' at most 1.7 um.
+- xbar_44: xbar_43, and the routed repair pads the ring node's held word (``u_ring_node.held*``)
+  to the crossings' target of 25 ps in place of 12 ps (below). It changes the stages from the
+  routed repair on.
 
-=======================================  ===================  ===================  ===================
-top (SS unless named)                    xbar_40 (rel. 1.3)   xbar_41              xbar_43
-=======================================  ===================  ===================  ===================
-placement, CCLK                          -166.6 ps            -151.1 ps            -151.4 ps
-first global route, tracks over          4,392                4,101                2,543
-detailed route                           +5.3 ps, clean       +39.4 ps, clean      +14.5 ps, clean
-routed repair                            +25.0 ps             +39.5 ps             +14.0 ps
-final (after threshold recovery)         +11.3 ps             +11.5 ps             +12.0 ps
-hold, FF, final                          +8.3 ps              +9.5 ps              +10.1 ps
-cell area                                72,632 um2           72,732 um2           73,207 um2
-hold buffers, share of cell area         3.30%                                     3.55%
-SLVT share of cells                      6.23%                                     8.29%
-CCLK / RCLK skew at SS (own check)       115.1 / 108.4 ps     108.9 / 69.5 ps      74.8 / 52.6 ps
-shift window, SS / TT / FF               11.3 / 11.2 / 8.9    -                    5.5 / 17.8 / 18.1
-slow view, checks over 12 ps             145 (25.3 ps)        33 (16.9 ps)         0
-sign-off slack, setup / hold             +8.7 / +9.8 ps       +4.2 / +4.2 ps       +4.3 / +0.9 ps
-=======================================  ===================  ===================  ===================
+=====================================  =================  ================  =================  =================
+top (SS unless named)                  xbar_40 (rel 1.3)  xbar_41           xbar_43            xbar_44
+=====================================  =================  ================  =================  =================
+placement, CCLK                        -166.6 ps          -151.1 ps         -151.4 ps          as xbar_43
+first global route, tracks over        4,392              4,101             2,543              as xbar_43
+detailed route                         +5.3 ps, clean     +39.4 ps, clean   +14.5 ps, clean    as xbar_43
+routed repair                          +25.0 ps           +39.5 ps          +14.0 ps           +14.4 ps, clean
+final (after threshold recovery)       +11.3 ps           +11.5 ps          +12.0 ps           +12.0 ps
+hold, FF, final                        +8.3 ps            +9.5 ps           +10.1 ps           +10.1 ps
+cell area                              72,632 um2         72,732 um2        73,207 um2         73,210 um2
+hold buffers, share of cell area       3.30%                                3.55%              3.57%
+SLVT share of cells                    6.23%                                8.29%              8.40%
+CCLK / RCLK skew at SS (own check)     115.1 / 108.4 ps   108.9 / 69.5 ps   74.8 / 52.6 ps     74.7 / 52.3 ps
+shift window, SS / TT / FF             11.3 / 11.2 / 8.9                    5.5 / 17.8 / 18.1  5.5 / 17.7 / 18.3
+slow view, checks over 12 ps           145 (25.3 ps)      33 (16.9 ps)      0                  0
+sign-off slack, setup / hold           +8.7 / +9.8 ps     +4.2 / +4.2 ps    +4.3 / +0.9 ps     +3.6 / +9.3 ps
+=====================================  =================  ================  =================  =================
 
 The sign-off row is the release run's for xbar_40, and ``signoff run signoff/xbar.toml --only
-slack,electrical -j 4`` for xbar_41 and xbar_43 (31 min for xbar_43; both groups passed, 36 and
-13 items); the cells left empty were not measured on that layout. xbar_43's worst hold is in the
-shift mode at FF: ``u_link3.u_receive.u_packet_counter.data[5]`` to ``u_ring_node.held[5]``, an
-SCLK path from the link 3 mux's tree to the ring mux's, +0.9 ps in sign-off where the flow's own
-routed shift-hold check read +11.85 ps. Its setup is +4.3 ps. Power was not measured on xbar_43.
+slack,electrical -j 4`` for the others (31 min for xbar_43 and 37 min for xbar_44; both groups
+passed, 36 and 13 items); the cells left empty were not measured on that layout, and power was
+measured on none of the trials. On xbar_43 and xbar_44 the worst setup is the spine lane into the
+easternmost partition, ``u_spine.g_lane[3].u_lane.out_data[23]`` to ``u_pair7/spine_data[791]``
+at SS, which the flow's final stage reads at +12.0 ps.
 
-The layout tool's timer, on xbar_43's final database in the shift mode at FF, reads that path at
-+11.8 ps on the flow's extraction and at +1.1 ps on sign-off's parasitics of the same layout
-(``parasitics/FF.spef`` of the run above), so the 11 ps lie in the extraction, not in the timer:
-on the flow's parasitics the launch clock reaches the counter 6.2 ps later (5.1 ps of it on the
-SCLK wire from ``rebuffer3951`` to the link 3 mux) and the capture clock reaches the ring node
-3.2 ps earlier. One probe that extracted without the flow's timing option read the path at
--28.1 ps, so that option alone does not explain the gap; it was not pursued.
+The ring node's held word
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+xbar_43's worst hold is in the shift mode at FF: ``u_link3.u_receive.u_packet_counter.data[5]``
+to ``u_ring_node.held[5]``, an SCLK path from the link 3 mux's tree to the ring mux's, +0.9 ps in
+sign-off where the flow's own routed shift-hold check read +11.85 ps. The layout tool's timer, on
+xbar_43's final database in the shift mode at FF, reads that path at +11.8 ps on the flow's
+extraction and at +1.1 ps on sign-off's parasitics of the same layout (``parasitics/FF.spef`` of
+its sign-off run), so the 11 ps lie in the extraction, not in the timer: on the flow's parasitics
+the launch clock reaches the counter 6.2 ps later (5.1 ps of it on the SCLK wire from
+``rebuffer3951`` to the link 3 mux) and the capture clock reaches the ring node 3.2 ps earlier.
+One probe that extracted without the flow's timing option read the path at -28.1 ps, so that
+option alone does not explain the gap; it was not pursued.
+
+Over all 10,231 endpoints of the flow's shift-hold table at FF, the flow's slack less sign-off's
+has a median of 0.3 ps. The largest gaps are the first synchronizer stages of link 0's visible
+pointer (16.0 ps), which the flow already pads to 25 ps, and then the 32 data pins of the ring
+node's held word, 10.4 to 12.2 ps; no other endpoint is more than 6.0 ps apart, and every
+endpoint under 5 ps in sign-off is a held bit. The held word takes
+the link units' counters after their handshake, a crossing like the synchronizers', so xbar_44
+gives it their target. Its shift hold at FF rises to +9.3 ps in sign-off.
+
+Outcome
+-------
 
 With the port nets short, the view reads back within 12 ps at every one of the 6,470 port checks
 at SS (14 reset ports timed apart), the first global route runs 1,849 tracks less over, and the
-CCLK and RCLK skews fall back from the 120 ps limit: the routed repair's shift-window pads
-(three buffers) land on the SCLK legs of ``u_pair0``'s and ``u_pair1``'s vault pins, and none on
-a partition's core or ring pin, where xbar_40 has seven. The change is not kept in this session: its sign-off
-margins are about half of release 1.3's, the shift hold at FF is 0.9 ps, and the release run and
-its bars would not finish within the session. The change is ``runs/port_buffers_pinned.patch``;
-``git apply`` on commit fdce144 gives xbar_43's placed layout byte for byte (its comments differ
-from the trial's script, its commands do not). Before it goes into a release, the shift-hold
-stage has to cover the 11 ps between its extraction and sign-off's on the SCLK paths between muxes.
+CCLK and RCLK skews fall back from the 120 ps limit: the routed repair's shift-window pads (three
+buffers) land on the SCLK legs of ``u_pair0``'s and ``u_pair1``'s vault pins, and none on a
+partition's core or ring pin, where xbar_40 has seven. The price on xbar_44 is 5.1 ps of
+sign-off setup margin (+3.6 against +8.7 ps), 578 um2 of cells and 2.2 points of SLVT share. The
+change is not in the flow in this session, because a release run and its bars would not finish
+within it. It is ``runs/port_buffers_pinned.patch`` (placement; ``git apply`` on commit fdce144
+gives xbar_43's placed layout byte for byte, its comments differing from the trial's script and
+its commands not) and ``runs/ring_held_target.patch`` (routed repair; on top of the first, it
+gives xbar_44's final layout byte for byte).

@@ -213,3 +213,6 @@ xbar_43,xbar,5_2_route,14.5,0.0,2.2,,0,73102
 xbar_43,xbar,5_3_eco,14.0,0.0,10.1,,0,73207
 xbar_43,xbar,5_4_leakage,12.0,0.0,10.1,,,73207
 xbar_43,xbar,6_final,12.0,0.0,10.1,,,73207
+xbar_44,xbar,5_3_eco,14.4,0.0,10.1,,0,73210
+xbar_44,xbar,5_4_leakage,12.0,0.0,10.1,,,73210
+xbar_44,xbar,6_final,12.0,0.0,10.1,,,73210

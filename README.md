@@ -61,9 +61,9 @@ What stays open is in `signoff/pending`, as rows of the project's own, with figu
 the top's missed logic power target (three attempts, record "Power recovery for release 1.2"),
 the top's first global route over its adjusted capacity by 4,392 tracks (detailed routing closes
 with no violation), the top's slow timing view (145 link input checks more than 12 ps from the
-layout, because the view lumps each link input's long net at its pin; a trial with every port's
-buffer at its pin, run xbar_43, brings all within 12 ps but cuts the sign-off margins to +4.3 ps setup and +0.9 ps hold,
-record "Port buffers at the pins"), and the comparison with release 1.1 under the destination mask, which ends with no
+layout, because the view lumps each link input's long net at its pin; trials with every port's
+buffer at its pin bring all within 12 ps, run xbar_44 with sign-off setup +3.6 ps and hold
++9.3 ps, not yet in the flow, record "Port buffers at the pins"), and the comparison with release 1.1 under the destination mask, which ends with no
 answer (`make spine-compare`, a simulation, finds every port equal on every bench run). CCLK and
 RCLK skew stand at 115.1 and 108.4 ps of their 120 ps, from shift-window pads on the eastern
 partitions' core and ring pins; record "Threshold refinement after release 1.2" measures why the
